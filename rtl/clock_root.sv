@@ -69,6 +69,25 @@ module clock_root (
   logic       rst_seen;
   logic       dp_seen;
 
+  // ----------------------------------------------------------------------------
+  // Long rst_n
+  // ----------------------------------------------------------------------------
+
+  // rst_long is high once rst_n has been seen low for 20 cycles in a row. From
+  // every state the sequencer is stopped by then, so forcing the stopped state
+  // changes nothing in operation. It gives the gates a known state after
+  // power-up in a four-state simulation, where no decode of an unknown state
+  // can resolve.
+  localparam int LONG_CYCLES = 20;
+
+  logic [LONG_CYCLES-1:0] rst_history;
+  logic                   rst_long;
+
+  always_ff @(posedge clk_f)
+    rst_history <= {rst_history[LONG_CYCLES-2:0], rst_request};
+
+  assign rst_long = rst_request && &rst_history;
+
   assign state     = {cfg_reset_req, dp_reset_req, stopped};
   assign phase_end = phase == 2'd2;
   assign rst_seen  = rst_capture || rst_request;
@@ -150,6 +169,14 @@ module clock_root (
         phase_next = 2'd3;
       end
     endcase
+
+    if (rst_long) begin
+      state_next       = STOPPED;
+      hold_next        = 2'd3;
+      rst_capture_next = 1'b0;
+      dp_capture_next  = 1'b0;
+      phase_next       = 2'd3;
+    end
   end
 
   always_ff @(posedge clk_f) begin

@@ -103,6 +103,7 @@ module engine_group #(
   // is set one clk_h ahead of the engine's first request edge.
   logic [1:0]         phase;
   logic [5:0]         next_engine;
+  logic [1:0]         slot_count;
   logic               next_slot;
   logic               launch_event;
   logic [MEMBERS-1:0] launch;
@@ -110,18 +111,25 @@ module engine_group #(
 
   assign launch_event = (phase != 2'd1);
 
+  // The slot alternates through a two-bit Johnson count rather than a
+  // register that inverts itself. Synthesis may merge the reset into the
+  // inverting feedback, and the gates then never leave an unknown value in a
+  // four-state simulation.
+  assign next_slot = slot_count[1] ^ slot_count[0];
+
   always_ff @(posedge clk_h)
     if (dp_reset) begin
       phase       <= 2'd0;
       next_engine <= 6'd0;
-      next_slot   <= 1'b0;
+      slot_count  <= 2'd0;
     end
     else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       if (launch_event) begin
         if (next_engine == 6'(ENGINES - 1)) begin
           next_engine <= 6'd0;
-          next_slot   <= (SLOTS == 2) && !next_slot;
+          if (SLOTS == 2)
+            slot_count <= {slot_count[0], !slot_count[1]};
         end
         else
           next_engine <= next_engine + 6'd1;
