@@ -78,8 +78,9 @@ suppress_message STA 1212
 # Thin cells crowd the pins, so repair and the tree builder leave them
 # alone. Flip-flops and clock gates keep their drive. Resizing a scan
 # flip-flop makes the resizer estimate the 26,000-pin scan enable net again,
-# which took placement from minutes to most of an hour.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# which took placement from minutes to most of an hour, and the clock root's
+# plain flip-flops are fixed in place beside the clk_f pin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQN* ICG*}
 
 proc read_kit_liberty {flavours corner} {
   foreach vt $flavours {
@@ -89,6 +90,23 @@ proc read_kit_liberty {flavours corner} {
   }
   foreach macro $::macro_names {
     read_liberty $::lib_dir/$macro.lib
+  }
+}
+
+# Setup is timed at SS and hold at SS and FF. The RAMs have one typical view,
+# which serves every corner. Reading it again for the second corner draws a
+# warning (STA-1140) that is harmless.
+proc read_kit_corners {flavours corners} {
+  define_corners {*}[string tolower $corners]
+  foreach corner $corners {
+    foreach vt $flavours {
+      foreach lib [cell_libs $vt $corner] {
+        read_liberty -corner [string tolower $corner] $lib
+      }
+    }
+    foreach macro $::macro_names {
+      read_liberty -corner [string tolower $corner] $::lib_dir/$macro.lib
+    }
   }
 }
 
@@ -116,9 +134,15 @@ proc set_parasitics {} {
 # Scan flip-flop swap set
 # ----------------------------------------------------------------------------
 # Every rising-edge plain flip-flop becomes the scan flip-flop of equal drive,
-# except the synchronizers' two stages, which stay out of the chains.
+# except the synchronizers' two stages and the clock root's registers. The
+# clock root is clocked from the clk_f pin, which is held in shift mode, so
+# its registers stay out of the chains.
 proc is_synchronizer_flop {name} {
   return [regexp {sync_(first|last)(_reg)?(\[[0-9]+\])?$} $name]
+}
+
+proc is_clock_root_flop {name} {
+  return [string match u_clock_root.* $name]
 }
 
 proc scan_swap_set {} {
@@ -126,7 +150,8 @@ proc scan_swap_set {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^DFFHQNx[0-9]_ASAP7_75t_} $master]
-        && ![is_synchronizer_flop [$inst getName]]} {
+        && ![is_synchronizer_flop [$inst getName]]
+        && ![is_clock_root_flop [$inst getName]]} {
       lappend insts $inst
     }
   }
