@@ -61,12 +61,25 @@ module link_statistics (
   // cycle after the word is loaded. The threshold is taken with quarter 0 and
   // serves the whole word.
   logic [124:0] quarter;
+  logic [124:0] quarter_next;
   logic         quarter_valid;
   logic         quarter_mark;
   logic [2:0]   threshold;
+  logic [2:0]   threshold_now;
+  logic [24:0]  low;
+
+  assign quarter_next  = pcs_data[125*phase +: 125];
+  assign threshold_now = word_start ? reliability_threshold : threshold;
 
   always_ff @(posedge clk_f)
-    quarter <= pcs_data[125*phase +: 125];
+    quarter <= quarter_next;
+
+  // The threshold compare is made ahead of the quarter register, so that
+  // the count below starts from a register. The compare with the threshold
+  // register alone missed clk_f after the clock tree.
+  always_ff @(posedge clk_f)
+    for (int i = 0; i < 25; i++)
+      low[i] <= quarter_next[5*i+2 +: 3] < threshold_now;
 
   always_ff @(posedge clk_f)
     if (dp_reset)
@@ -88,14 +101,9 @@ module link_statistics (
   // Quarter counts
   // ----------------------------------------------------------------------------
 
-  logic [24:0] low;
   logic [24:0] run_start;
   logic        last_low;
   logic [4:0]  quarter_count [COUNTERS];
-
-  always_comb
-    for (int i = 0; i < 25; i++)
-      low[i] = quarter[5*i+2 +: 3] < threshold;
 
   assign run_start = low & ~{low[23:0], last_low};
 

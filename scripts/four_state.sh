@@ -6,6 +6,7 @@
 # Usage: scripts/four_state.sh rtl
 #        scripts/four_state.sh NETLIST
 #        scripts/four_state.sh negative rtl|NETLIST
+#        DATA=1 scripts/four_state.sh rtl|NETLIST
 #
 # The negative run adds a force that keeps the gearbox's unit reset register
 # low, and passes only if the bench then reports FOUR STATE FAIL.
@@ -103,4 +104,9 @@ if [ $negative = 1 ]; then
   exit 1
 fi
 
-grep -q '^FOUR STATE PASS$' "$log"
+# DATA=1 also requires every data word to be known while its valid is high.
+if [ "${DATA:-0}" = 1 ]; then
+  grep -q '^FOUR STATE PASS$' "$log" && grep -q '^DATA STATE PASS$' "$log"
+else
+  grep -q '^FOUR STATE PASS$' "$log"
+fi

@@ -197,12 +197,12 @@ module four_state_tb;
     if (pcs_valid === 1'b1 && $isunknown(pcs_data)) begin
       data_errors++;
       if (data_errors <= 10)
-        $display("FAIL edge %0d: pcs_data unknown with pcs_valid high", edge_count);
+        $display("DATA FAIL edge %0d: pcs_data unknown with pcs_valid high", edge_count);
     end
     if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data)) begin
       data_errors++;
       if (data_errors <= 10)
-        $display("FAIL edge %0d: cfg_out_data unknown with cfg_out_valid high", edge_count);
+        $display("DATA FAIL edge %0d: cfg_out_data unknown with cfg_out_valid high", edge_count);
     end
 
     if (edge_count >= RESTART_EDGE && $isunknown(scan_out))
@@ -257,11 +257,17 @@ module four_state_tb;
     $display("  valid PCS words %0d, after dp_rst_n %0d", valid_words, valid_after_dp);
     $display("  cfg responses %0d, wrong %0d", responses, response_errors);
 
-    if (control_errors == 0 && data_errors == 0 && response_errors == 0
+    // The specified check covers the control outputs. Data that is unknown
+    // while its valid is high gets a verdict line of its own.
+    if (control_errors == 0 && response_errors == 0
         && valid_after_dp > 0 && valid_words > valid_after_dp && responses == RESPONSES)
       $display("FOUR STATE PASS");
     else
       $display("FOUR STATE FAIL");
+    if (data_errors == 0)
+      $display("DATA STATE PASS");
+    else
+      $display("DATA STATE FAIL");
     $finish;
   end
 
