@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Farnham-DFE flow, RTL to placed database
+# Makefile  Farnham-DFE flow, RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 DESIGN     := farnham_dfe
@@ -22,8 +22,9 @@ SIGNOFF    := signoff run signoff/$(DESIGN).toml
 RTL_FILES  := design.json $(sort $(shell find rtl macros -type f 2>/dev/null))
 COMMON     := flow/platform.tcl
 
-.PHONY: all synth floorplan pdn place test check-model early check-floorplan clean
-all: place
+.PHONY: all synth floorplan pdn place scan cts grt route finish test check-model \
+        early check-floorplan own-checks signoff clean
+all: finish
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -81,11 +82,36 @@ place: pdn
 	  $(BUILD)/4_place.odb,\
 	  $(OPENROAD) flow/place.tcl)
 
+scan: place
+	$(call run_stage,scan,place,$(COMMON) flow/scan.tcl,,\
+	  $(BUILD)/4_scan.odb,\
+	  $(OPENROAD) flow/scan.tcl)
+
+cts: scan
+	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl $(SDC),,\
+	  $(BUILD)/5_cts.odb,\
+	  $(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,cts,$(COMMON) flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
+	  $(BUILD)/6_grt.odb,\
+	  { $(OPENROAD) flow/grt.tcl && $(OPENROAD) flow/grt_shift.tcl; })
+
+route: grt
+	$(call run_stage,route,grt,$(COMMON) flow/routing.tcl flow/route.tcl $(SDC),,\
+	  $(BUILD)/7_route.odb,\
+	  $(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call run_stage,finish,route,$(COMMON) flow/routing.tcl flow/finish.tcl $(SDC),,\
+	  $(BUILD)/final.gds,\
+	  $(OPENROAD) flow/finish.tcl)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 test: check-model
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
 check-model:
 	python3 model/check_schedule.py --engines $(ENGINES)
@@ -94,7 +120,7 @@ check-model:
 early: place
 	$(SIGNOFF) --early $(BUILD)/4_place.odb
 
-check-floorplan: place
+check-floorplan: scan
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
 

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 
-set database $build_dir/4_place.odb
+set database $build_dir/4_scan.odb
 if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
   set database $::env(CHECK_DB)
 }
@@ -454,8 +454,9 @@ check supply_layers [expr {$high_signal == 0 && [llength $supply_high] == 0}] \
 # Scan readiness
 # ----------------------------------------------------------------------------
 set plain {}
-set scan 0
+set scan_flops {}
 set synchronizers 0
+set clock_root 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF)} $master]} {
@@ -466,15 +467,160 @@ foreach inst [$block getInsts] {
     if {[string match SDF* $master]} {
       lappend plain "[$inst getName] (synchronizer made scan)"
     }
+  } elseif {[is_clock_root_flop [$inst getName]] && [string match DFF* $master]} {
+    incr clock_root
   } elseif {[regexp {^SDFH} $master]
             && [[$inst findITerm SE] getNet] ne "NULL"} {
-    incr scan
+    lappend scan_flops $inst
   } else {
     lappend plain "[$inst getName] $master"
   }
 }
-check scan_flops [expr {[llength $plain] == 0 && $scan > 0}] \
-  "$scan scan flip-flops, $synchronizers synchronizer flip-flops, [llength $plain] others [lrange $plain 0 3]"
+check scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+  "[llength $scan_flops] scan, $synchronizers synchronizer, $clock_root clock root flip-flops, [llength $plain] others [lrange $plain 0 3]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# A clock net is followed back through buffers, inverters and clock gates to
+# the test clock mux that names its domain.
+set net_domain [dict create]
+
+proc clock_domain {net} {
+  if {[dict exists $::net_domain $net]} {
+    return [dict get $::net_domain $net]
+  }
+  set domain none
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_clock_root\.u_(clk_[fhq])_mux\.} [$inst getName] -> name]} {
+      set domain $name
+    } elseif {[regexp {^(BUF|HB|INV|ICG)} $master]} {
+      set input [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {[$input getNet] ne "NULL"} {
+        set domain [clock_domain [$input getNet]]
+      }
+    }
+  }
+  dict set ::net_domain $net $domain
+  return $domain
+}
+
+# The placed checkpoint has no chains yet.
+if {[file tail $database] ne "4_place.odb"} {
+  set chain_count  16
+  set scan_enable  [[$block findBTerm scan_en] getNet]
+  set chain_of     [dict create]
+  set lengths      [dict create]
+  set path_faults  {}
+  set cover_faults {}
+  set cross_faults {}
+  set end_faults   {}
+
+  # Each chain is walked back from its scan_out port, where every net has
+  # one driver. Buffers and inverters may sit only at the two ends.
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net  [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set start "an open pin"
+    set flops {}
+    set pending 0
+    set inner 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set start "net [$net getName]"
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set start [$bterm getName]
+          }
+        }
+        break
+      }
+      set inst   [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDFH} $master] && [[$driver getMTerm] getName] eq "QN"} {
+        if {[dict exists $chain_of $inst]} {
+          lappend cover_faults "[$inst getName] on chains [dict get $chain_of $inst] and $index"
+          set start "a flip-flop already chained"
+          break
+        }
+        dict set chain_of $inst $index
+        lappend flops $inst
+        incr inner $pending
+        set pending 0
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        incr pending [expr {[llength $flops] > 0}]
+        set net [[$inst findITerm A] getNet]
+      } else {
+        set start [$inst getName]
+        break
+      }
+    }
+    if {$start ne "scan_in\[$index\]" || [llength $flops] == 0 || $inner > 0} {
+      lappend path_faults "chain $index from $start, [llength $flops] flip-flops, $inner repeaters inside"
+      continue
+    }
+
+    set domains [lsort -unique [lmap inst $flops {
+      set clock [[$inst findITerm CLK] getNet]
+      expr {$clock eq "NULL" ? "none" : [clock_domain $clock]}
+    }]]
+    if {[llength $domains] != 1 || $domains eq "none"} {
+      lappend cross_faults "chain $index on {$domains}"
+    } else {
+      dict lappend lengths $domains [llength $flops]
+    }
+    if {[is_synchronizer_flop [[lindex $flops 0] getName]]} {
+      lappend end_faults "chain $index ends on [[lindex $flops 0] getName]"
+    }
+  }
+
+  set ports [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] \
+    {^scan_(in|out)\[}]]
+  check scan_chains [expr {[llength $path_faults] == 0 && $ports == 2 * $chain_count}] \
+    "$ports scan ports, [expr {$chain_count - [llength $path_faults]}] of $chain_count chains scan_in to scan_out [lrange $path_faults 0 3]"
+
+  set unchained 0
+  foreach inst $scan_flops {
+    if {![dict exists $chain_of $inst]} {
+      incr unchained
+      lappend cover_faults "[$inst getName] on no chain"
+    }
+  }
+  check scan_coverage [expr {[llength $cover_faults] == 0}] \
+    "[dict size $chain_of] chained, $unchained left out [lrange $cover_faults 0 3]"
+
+  check scan_domains [expr {[llength $cross_faults] == 0}] \
+    "[llength $cross_faults] chains cross a clock domain [lrange $cross_faults 0 3]"
+
+  set spread {}
+  set balanced 1
+  dict for {domain counts} $lengths {
+    set shortest [tcl::mathfunc::min {*}$counts]
+    set longest  [tcl::mathfunc::max {*}$counts]
+    if {$longest - $shortest > 1} {
+      set balanced 0
+    }
+    lappend spread "$domain [llength $counts] x $shortest-$longest"
+  }
+  check scan_balance [expr {$balanced && [dict size $lengths] > 0}] [join [lsort $spread] ", "]
+
+  check scan_ends [expr {[llength $end_faults] == 0}] \
+    "[llength $end_faults] chains end on a synchronizer [lrange $end_faults 0 3]"
+
+  set enable_faults {}
+  foreach inst $scan_flops {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+      lappend enable_faults [$inst getName]
+    }
+  }
+  check scan_enable [expr {[llength $enable_faults] == 0}] \
+    "[llength $enable_faults] SE pins off scan_en [lrange $enable_faults 0 3]"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

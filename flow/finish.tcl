@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# finish.tcl  Final database, netlist, parasitics and timing
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+
+read_db $build_dir/7_route.odb
+set block [ord::get_db_block]
+
+read_kit_corners [db_flavours] {SS FF}
+set_parasitics
+
+set report_file $build_dir/8_final.rpt
+set report [open $report_file w]
+source flow/routing.tcl
+
+read_mode_sdc $::env(SDC)
+
+# ----------------------------------------------------------------------------
+# Supplies and fill
+# ----------------------------------------------------------------------------
+# The repair buffers and the fill of the earlier stages get their supply
+# pins here, if any stage left one open.
+global_connect
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  fail "$open_supplies supply pins on no net"
+}
+
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[is_physical_only $master]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+set fill_count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] || [string match DECAP* $name]} {
+    incr fill_count
+  }
+}
+if {$fill_count == 0} {
+  fail "7_route.odb holds no fill"
+}
+note "fill and decap cells: $fill_count"
+cell_summary
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+# Both are written ahead of extraction, which drops the router's patches.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+
+# The netlist leaves out taps, fill and decap, which have no logic.
+write_verilog -remove_cells $physical_masters $build_dir/final.v
+step_done views
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the three corners' files hold
+# the same parasitics. Each is read for its own corner, since a single read
+# left the fast corner's hold a few ps off sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final_ss.spef
+file delete -force $design.totCap
+if {![file exists $build_dir/final_ss.spef]} {
+  fail "extraction wrote no SPEF"
+}
+foreach corner {tt ff} {
+  file copy -force $build_dir/final_ss.spef $build_dir/final_$corner.spef
+}
+read_spef -corner ss $build_dir/final_ss.spef
+read_spef -corner ff $build_dir/final_ff.spef
+step_done extraction
+
+# ----------------------------------------------------------------------------
+# Final timing
+# ----------------------------------------------------------------------------
+timing_summary "final timing, extracted parasitics"
+
+tee -variable paths_output {report_checks -path_delay max -scenes ss -group_path_count 3 \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+puts $report $paths_output
+tee -variable hold_output {report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1}
+puts $report $hold_output
+tee -variable limit_output {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $report $limit_output
+tee -variable design_output {report_design_area}
+puts $report $design_output
+
+close $report
+stage_end finish

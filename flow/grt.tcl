@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# grt.tcl  Global route and functional setup and hold repair
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+
+read_db $build_dir/5_cts.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+read_kit_corners [db_flavours] {SS FF}
+set_dont_use $dont_use_cells
+set_parasitics
+
+set report_file $build_dir/6_1_grt.rpt
+set report [open $report_file w]
+source flow/routing.tcl
+
+read_mode_sdc $::env(SDC)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The router is allowed to end with overflow so that the congestion table,
+# the report file and the picture are written before the stage stops.
+set congestion_file  $build_dir/6_1_grt_congestion.rpt
+set congestion_image $build_dir/6_1_grt.png
+file delete $congestion_file
+pin_access
+step_done pin_access
+
+tee -variable route_output [list global_route -verbose -allow_congestion \
+  -congestion_report_file $congestion_file]
+check_overflow $route_output "global route"
+step_done global_route
+
+estimate_parasitics -global_routing
+cell_summary
+timing_summary "timing after global route, before repair"
+
+# ----------------------------------------------------------------------------
+# Electrical and setup repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup
+step_done repair_setup
+
+# ----------------------------------------------------------------------------
+# Hold repair, SS and FF
+# ----------------------------------------------------------------------------
+# The margin covers the difference between global-route and extracted
+# parasitics on short hold paths.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+step_done repair_hold
+
+# ----------------------------------------------------------------------------
+# Legalization and incremental route
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+detailed_placement
+tee -variable route_output [list global_route -end_incremental -verbose \
+  -congestion_report_file $congestion_file]
+check_overflow $route_output "incremental route" 1
+check_placement -verbose
+step_done incremental_route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+cell_summary
+timing_summary "timing after repair, global-route parasitics"
+
+tee -variable paths_output {report_checks -path_delay max -scenes ss -group_path_count 3 \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1}
+puts $report $paths_output
+tee -variable hold_output {report_checks -path_delay min -scenes ff -group_path_count 1 -digits 1}
+puts $report $hold_output
+tee -variable design_output {report_design_area}
+puts $report $design_output
+
+save_congestion_image $congestion_image
+write_db $build_dir/6_1_grt.odb
+close $report
+stage_end grt

@@ -1,0 +1,160 @@
+# ----------------------------------------------------------------------------
+# routing.tcl  Procedures of the routing and finishing stages
+# ----------------------------------------------------------------------------
+
+# Every stage opens ::report on its own report file before using these.
+# The report is flushed at every line, so that a stage stopped in a long
+# step still leaves its figures so far.
+proc note {text} {
+  puts $text
+  puts $::report $text
+  flush $::report
+}
+
+proc fail {text} {
+  note "FAIL: $text"
+  close $::report
+  error $text
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# Clocks are propagated from the tree on. IDEAL_CLOCKS=1 keeps them ideal,
+# for trial routes of a placed database that has no tree yet. Any warning
+# while reading (a name that matches nothing) stops the stage.
+proc read_mode_sdc {sdc} {
+  set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
+  tee -variable sdc_output [list read_sdc $sdc]
+  if {[regexp -line {^.*WARNING.*$} $sdc_output line]} {
+    fail "SDC warning: $line"
+  }
+  note "constraints: $sdc, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+}
+
+# ----------------------------------------------------------------------------
+# Global route overflow
+# ----------------------------------------------------------------------------
+# The router's own table ends in a line of total overflow, horizontal,
+# vertical and both. Any overflow stops the stage with that table.
+proc check_overflow {output step {incremental 0}} {
+  set table {}
+  set total ""
+  set keep 0
+  foreach line [split $output "\n"] {
+    if {[string match "*congestion report*" $line]} {
+      set keep 1
+      set table {}
+    }
+    if {$keep} {
+      lappend table $line
+    }
+    if {[string match Total* $line]
+        && [regexp {(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical total]} {
+      set keep 0
+    }
+  }
+
+  # An incremental route of a few nets may print no table. Its own
+  # messages are then searched for overflow instead.
+  if {$total eq ""} {
+    if {!$incremental} {
+      fail "$step: no congestion table in the router's output"
+    }
+    set total 0
+    foreach line [split $output "\n"] {
+      if {[regexp -nocase {overflow} $line]} {
+        set total 1
+      }
+    }
+  }
+  note "$step overflow: $total"
+  if {$total > 0} {
+    puts $::report [join $table "\n"]
+    foreach line [split $output "\n"] {
+      if {[regexp {GRT-\d+} $line]} {
+        note $line
+      }
+    }
+    save_congestion_image $::congestion_image
+    fail "$step: global route overflow $total, see $::congestion_file"
+  }
+  return $table
+}
+
+proc save_congestion_image {file} {
+  save_image -width 1024 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Heat Maps/Routing Congestion} true} \
+    $file
+}
+
+# ----------------------------------------------------------------------------
+# Timing and size
+# ----------------------------------------------------------------------------
+# Worst and total negative setup slack of each clock at SS, and the worst
+# hold slack at each corner loaded.
+proc timing_summary {title {corners {ss ff}}} {
+  note $title
+  note [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+  set clock_names {}
+  foreach clock [all_clocks] {
+    lappend clock_names [get_name $clock]
+  }
+  foreach clock [lsort $clock_names] {
+    # A later search frees the path ends of an earlier one, so each figure
+    # is taken before the next search.
+    set worst [find_timing_paths -path_group $clock -scenes ss -group_path_count 1]
+    if {[llength $worst] == 0} {
+      note [format "  %-10s %10s" $clock "no paths"]
+      continue
+    }
+    set wns [get_property [lindex $worst 0] slack]
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_group $clock -scenes ss -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set total [expr {$total + [get_property $path slack]}]
+      incr count
+    }
+    note [format "  %-10s %10.1f %12.1f %10d" $clock $wns $total $count]
+  }
+  foreach corner $corners {
+    set worst [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
+    if {[llength $worst] == 0} {
+      note [format "  hold %-4s no paths" $corner]
+      continue
+    }
+    set slack [get_property [lindex $worst 0] slack]
+    set count [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
+    note [format "  hold %-4s worst %8.1f ps, %d failing endpoints" $corner $slack $count]
+  }
+}
+
+proc is_physical_only {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+                || [string match TAPCELL* [$master getName]]
+                || [string match FILLER* [$master getName]]
+                || [string match DECAP* [$master getName]]}]
+}
+
+# Cells other than macros, taps, fill and decap.
+proc cell_summary {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical_only $master]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  note [format "cells: %d, %.1f um2 (macros, taps, fill and decap aside)" $cells $area]
+}
