@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# bad_layout.tcl  Damaged database copies for the check self-test
+# ----------------------------------------------------------------------------
+
+set case     $::env(CASE)
+set database $::env(ODB)
+set output   $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_db $database
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc counted {master} {
+  return [expr {![$master isBlock]
+    && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+    && ![string match ENDCAP* [$master getType]]
+    && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+# Keep-out corner, from the hard placement blockage
+set keepout ""
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set keepout [$blockage getBBox]
+  }
+}
+set inside_x [expr {[$keepout xMin] + [um 20.0]}]
+set inside_y [expr {[$keepout yMin] + [um 20.0]}]
+
+proc draw_wire {net layer_name x0 y0 x1 y1 {via_name ""}} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$::tech findLayer $layer_name] ROUTED
+  $encoder addPoint $x0 $y0
+  $encoder addPoint $x1 $y1
+  if {$via_name ne ""} {
+    $encoder addTechVia [$::tech findVia $via_name]
+  }
+  $encoder end
+}
+
+proc first_signal_net {} {
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+        && [$net getWire] eq "NULL"} {
+      return $net
+    }
+  }
+  error "no unrouted signal net found"
+}
+
+# Moves every load of a net behind a chain of buffers at its driver.
+proc delay_net {net count master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set loads  {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  lassign [$driver getLocation] x y
+  set feed $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $::block $master delay_test_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $::block delay_test_net_$stage]
+    [$buffer findITerm Y] connect $feed
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  puts "[llength $loads] loads of [$net getName] moved behind $count $master_name"
+}
+
+set cases {
+  slvt utilization
+  keepout_cell keepout_wire keepout_special keepout_obstruction keepout_pin
+  keepout_fill keepout_allowed
+  clock_skew clock_mean
+}
+if {$case ni $cases} {
+  error "unknown case $case, known: $cases"
+}
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+if {$case eq "slvt"} {
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[counted [$inst getMaster]]} {
+      lappend cells $inst
+    }
+  }
+  set wanted [expr {int(ceil(0.30 * [llength $cells]))}]
+  set swapped 0
+  foreach inst $cells {
+    if {$swapped >= $wanted} {
+      break
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {_ASAP7_75t_SL} name
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      incr swapped
+    }
+  }
+  puts "$swapped of [llength $cells] cells swapped to SLVT"
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+if {$case eq "utilization"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[counted $master] || [$master isBlock]} {
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set free [expr {double([$core dx]) * [$core dy]
+    - double([$keepout getDX]) * [$keepout getDY]}]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  set count  [expr {int(ceil((0.56 * $free - $used) / $area))}]
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_create $block $master extra_buffer_$index
+  }
+  puts "$count BUFx16f cells added"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+if {$case eq "keepout_cell"} {
+  foreach inst [$block getInsts] {
+    if {[counted [$inst getMaster]]} {
+      $inst setLocation $inside_x $inside_y
+      $inst setPlacementStatus PLACED
+      puts "[$inst getName] moved into the keep-out"
+      break
+    }
+  }
+}
+
+if {$case eq "keepout_wire"} {
+  set net [first_signal_net]
+  draw_wire $net M3 $inside_x $inside_y $inside_x [expr {$inside_y + [um 10.0]}] VIA34
+  puts "M3 wire and V3 via of [$net getName] drawn in the keep-out"
+}
+
+if {$case eq "keepout_special"} {
+  set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer M2] $inside_x $inside_y \
+    [expr {$inside_x + [um 10.0]}] [expr {$inside_y + 18}] STRIPE
+  puts "M2 supply strap drawn in the keep-out"
+}
+
+if {$case eq "keepout_obstruction"} {
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M3"} {
+      odb::dbObstruction_destroy $obstruction
+      puts "M3 routing obstruction removed"
+    }
+  }
+}
+
+if {$case eq "keepout_pin"} {
+  set bpin [lindex [[$block findBTerm clk_f] getBPins] 0]
+  foreach box [$bpin getBoxes] {
+    odb::dbBox_destroy $box
+  }
+  odb::dbBox_create $bpin [$tech findLayer M4] 0 $inside_y 240 [expr {$inside_y + 24}]
+  puts "clk_f pin moved beside the keep-out, inside the blocked margin"
+}
+
+if {$case eq "keepout_fill"} {
+  odb::dbFill_create $block 0 0 [$tech findLayer M4] $inside_x $inside_y \
+    [expr {$inside_x + [um 1.0]}] [expr {$inside_y + [um 1.0]}]
+  puts "M4 fill shape drawn in the keep-out"
+}
+
+# Shapes that the keep-out allows: M7 and an M6 strap over it, and M3
+# outside it.
+if {$case eq "keepout_allowed"} {
+  set net [first_signal_net]
+  draw_wire $net M7 $inside_x $inside_y [expr {$inside_x + [um 10.0]}] $inside_y VIA67
+  set outside_x [expr {[$keepout xMax] + [um 30.0]}]
+  draw_wire [first_signal_net] M3 $outside_x $inside_y $outside_x \
+    [expr {$inside_y + [um 10.0]}] VIA34
+  set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  odb::dbSBox_create $swire [$tech findLayer M6] $inside_x $inside_y \
+    [expr {$inside_x + [um 10.0]}] [expr {$inside_y + 288}] STRIPE
+  puts "M7 wire, V6 via and M6 strap in the keep-out, M3 wire outside"
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A chain on one clk_q leaf net spreads the domain, and a chain behind the
+# clk_h divider buffer delays the whole domain.
+if {$case eq "clock_skew"} {
+  set leaf ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*clk_q* [$net getName]]} {
+      continue
+    }
+    set flops 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$flops > 0 && $others == 0} {
+      set leaf $net
+      break
+    }
+  }
+  delay_net $leaf 8 BUFx2_ASAP7_75t_L
+}
+
+if {$case eq "clock_mean"} {
+  set buffer [$block findInst u_clock_root.u_clk_h_buffer.u_buffer]
+  delay_net [[$buffer findITerm Y] getNet] 8 BUFx2_ASAP7_75t_L
+}
+
+write_db $output
+puts "written $output"
