@@ -22,9 +22,9 @@ SIGNOFF    := signoff run signoff/$(DESIGN).toml
 RTL_FILES  := design.json $(sort $(shell find rtl macros -type f 2>/dev/null))
 COMMON     := flow/platform.tcl
 
-.PHONY: all synth floorplan pdn place scan cts grt route finish test check-model \
-        early check-floorplan own-checks signoff clean
-all: finish
+.PHONY: all synth floorplan pdn place scan cts grt route finish gds test \
+        check-model early check-floorplan four-state scan-flush own-checks signoff clean
+all: gds
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -88,9 +88,9 @@ scan: place
 	  $(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl $(SDC),,\
+	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl flow/cts_hold.tcl $(SDC),,\
 	  $(BUILD)/5_cts.odb,\
-	  $(OPENROAD) flow/cts.tcl)
+	  { $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_hold.tcl; })
 
 grt: cts
 	$(call run_stage,grt,cts,$(COMMON) flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
@@ -104,8 +104,27 @@ route: grt
 
 finish: route
 	$(call run_stage,finish,route,$(COMMON) flow/routing.tcl flow/finish.tcl $(SDC),,\
-	  $(BUILD)/final.gds,\
+	  $(BUILD)/final.odb,\
 	  $(OPENROAD) flow/finish.tcl)
+
+# The stream's technology file is written into the build folder, because
+# KLayout finds the LEF files relative to the DEF. The RAM models have no
+# layout, so their cells may stay empty.
+KIT      := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x128.lef
+CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: finish
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	$(call run_stage,gds,finish,$(FLOW_HOME)/util/def2stream.py,,\
+	  $(BUILD)/final.gds,\
+	  env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	    -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -123,6 +142,26 @@ early: place
 check-floorplan: scan
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Four-state reset simulation of the RTL and the synthesized netlist, and the
+# scan flush through the stitched placed netlist
+four-state: synth
+	BUILD_DIR=$(BUILD)/four_state scripts/four_state.sh rtl
+	BUILD_DIR=$(BUILD)/four_state scripts/four_state.sh $(NETLIST)
+
+scan-flush: scan
+	python3 scripts/scan_flush.py --database $(BUILD)/4_scan.odb \
+	  --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush_placed
+
+# Sign-off and the project's own checks on the final design. A failed own
+# check stops the target unless its key stands in signoff/pending.
+own-checks: gds
+	THREADS=$(THREADS) scripts/own_checks.sh $(BUILD)
+
+signoff: gds
+	$(SIGNOFF); status=$$?; \
+	  THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -570,6 +570,119 @@ for {set round 0} {$round < 4} {incr round} {
 step_done latency_match
 
 # ----------------------------------------------------------------------------
+# Clock root outputs
+# ----------------------------------------------------------------------------
+# The clock root's registers are clocked straight from the clk_f pin, about
+# 650 ps ahead of the trees, and their outputs (phase and the reset
+# requests) reach registers in every domain. Each net of the root's own
+# logic that also feeds cells outside it gets one delay line of HB4 cells
+# in front of those outside loads, set about 150 ps behind the trees' mean
+# latency minus the root's, which leaves the rest to hold repair. Setup
+# keeps most of a clk_f period on these paths. The HB4 cell adds about
+# 55 ps at SS.
+set root_cells [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[is_clock_root_flop [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    dict set root_cells [$inst getName] 1
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] || [$term getNet] eq "NULL"
+        || [[$term getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[dict exists $root_cells [$source getName]]
+        || [$source findITerm CLK] ne "NULL" || [[$source getMaster] isBlock]} {
+      continue
+    }
+    dict set root_cells [$source getName] 1
+    lappend queue $source
+  }
+}
+
+# A net that leads to the clock buffers or muxes is a divided clock.
+proc feeds_clock_wrapper {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[string match u_clock_root.u_clk_* [$inst getName]]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [driver_output $inst]
+        if {$output ne "" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set root_latency [expr {[tcl::mathfunc::min {*}[dict values [domain_means]]] - 150.0}]
+set line_cells [expr {max(0, int($root_latency / 55.0))}]
+set line_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set lines 0
+dict for {name flag} $root_cells {
+  set inst [$block findInst $name]
+  set output [driver_output $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {[feeds_clock_wrapper $net]} {
+    continue
+  }
+  set outside {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]
+        && ![dict exists $root_cells [[$term getInst] getName]]} {
+      lappend outside $term
+    }
+  }
+  if {[llength $outside] == 0 || $line_cells == 0} {
+    continue
+  }
+  set location [$inst getLocation]
+  set from $net
+  for {set k 0} {$k < $line_cells} {incr k} {
+    set cell [odb::dbInst_create $block $line_master clk_root_line_${lines}_$k]
+    set to [odb::dbNet_create $block clk_root_line_${lines}_$k]
+    [$cell findITerm A] connect $from
+    [$cell findITerm Y] connect $to
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    set from $to
+  }
+  foreach term $outside {
+    $term disconnect
+    $term connect $from
+  }
+  incr lines
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+note [format "clock root outputs: %d delay lines of %d HB4 cells" $lines $line_cells]
+step_done root_outputs
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -repair_tns 100
@@ -581,7 +694,7 @@ step_done repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-write_db $build_dir/5_cts.odb
+write_db $build_dir/5_1_cts.odb
 step_done checkpoint
 
 # ----------------------------------------------------------------------------

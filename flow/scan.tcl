@@ -446,8 +446,97 @@ for {set index 0} {$index < $chain_count} {incr index} {
   [scan_out_input $index [lindex $flops end]] connect $net
 }
 
-# Every other cell is fixed while the port buffers are legalized, so that
-# the placement stays as it was, and then gets its own status back.
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# scan_en reaches every scan flip-flop and clock gate, over 25,000 pins. It
+# is constant in both modes, so no repair ever buffers it, and as one net it
+# breaks the slew and capacitance limits and held the detailed router for
+# half an hour. Its pins are cut into clusters of at most 32 by recursive
+# halving across the longer side, each cluster gets a buffer at its centre,
+# and the buffers are grouped again, 16 to a buffer, up to the port.
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}] $iterm]
+}
+
+proc clusters {points size} {
+  if {[llength $points] <= $size} {
+    return [list $points]
+  }
+  lassign [bounds $points] x_min y_min x_max y_max
+  set axis [expr {($x_max - $x_min) >= ($y_max - $y_min) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [clusters [lrange $sorted $half end] $size]]
+}
+
+set enable_levels {
+  {32 BUFx4_ASAP7_75t_L}
+  {16 BUFx8_ASAP7_75t_L}
+  {16 BUFx12f_ASAP7_75t_L}
+}
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SE"} {
+    lappend loads $iterm
+  }
+}
+set enable_cells 0
+set level 0
+foreach entry $enable_levels {
+  lassign $entry size master_name
+  if {[llength $loads] <= $size} {
+    break
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  set points {}
+  foreach iterm $loads {
+    lappend points [pin_point $iterm]
+  }
+  set inputs {}
+  set index 0
+  foreach cluster [clusters $points $size] {
+    set x 0
+    set y 0
+    foreach point $cluster {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set name scan_enable_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    lappend added_cells $buffer
+    dict set buffers $buffer 1
+    lappend inputs [$buffer findITerm A]
+    incr index
+    incr enable_cells
+  }
+  set loads $inputs
+  incr level
+}
+foreach iterm $loads {
+  $iterm connect $scan_enable
+}
+note "scan enable tree: $enable_cells buffers in $level levels, [llength $loads] on the port"
+
+# Every other cell is fixed while the port buffers and the scan enable
+# buffers are legalized, so that the placement stays as it was, and then
+# gets its own status back.
 if {[llength $added_cells] > 0} {
   set added     [dict create]
   set locations [dict create]
@@ -476,9 +565,9 @@ if {[llength $added_cells] > 0} {
       incr moved
     }
   }
-  note "port buffers added: [llength $added_cells], other cells moved: $moved"
+  note "buffers added: [llength $added_cells], other cells moved: $moved"
   if {$moved > 0} {
-    fail "detailed placement moved $moved cells other than the port buffers"
+    fail "detailed placement moved $moved cells other than the added buffers"
   }
 }
 step_done stitching

@@ -612,14 +612,33 @@ if {[file tail $database] ne "4_place.odb"} {
   check scan_ends [expr {[llength $end_faults] == 0}] \
     "[llength $end_faults] chains end on a synchronizer [lrange $end_faults 0 3]"
 
+  # Every SE reaches the scan_en port through buffers only.
+  proc enable_source {net} {
+    if {[dict exists $::enable_nets $net]} {
+      return [dict get $::enable_nets $net]
+    }
+    set found 0
+    if {$net eq $::scan_enable} {
+      set found 1
+    } elseif {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"
+          && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set found [enable_source [[[$driver getInst] findITerm A] getNet]]
+      }
+    }
+    dict set ::enable_nets $net $found
+    return $found
+  }
+  set enable_nets   [dict create]
   set enable_faults {}
   foreach inst $scan_flops {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {![enable_source [[$inst findITerm SE] getNet]]} {
       lappend enable_faults [$inst getName]
     }
   }
   check scan_enable [expr {[llength $enable_faults] == 0}] \
-    "[llength $enable_faults] SE pins off scan_en [lrange $enable_faults 0 3]"
+    "[llength $enable_faults] SE pins not fed from scan_en through buffers [lrange $enable_faults 0 3]"
 }
 
 # ----------------------------------------------------------------------------
