@@ -22,7 +22,7 @@ SIGNOFF    := signoff run signoff/$(DESIGN).toml
 RTL_FILES  := design.json $(sort $(shell find rtl macros -type f 2>/dev/null))
 COMMON     := flow/platform.tcl
 
-.PHONY: all synth floorplan pdn place scan cts grt route finish gds test \
+.PHONY: all synth floorplan pdn place scan cts cts-hold grt route finish gds test \
         check-model early check-floorplan four-state scan-flush own-checks signoff clean
 all: gds
 
@@ -88,12 +88,17 @@ scan: place
 	  $(OPENROAD) flow/scan.tcl)
 
 cts: scan
-	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl flow/cts_hold.tcl $(SDC),,\
-	  $(BUILD)/5_cts.odb,\
-	  { $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_hold.tcl; })
+	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl $(SDC),,\
+	  $(BUILD)/5_1_cts.odb,\
+	  $(OPENROAD) flow/cts.tcl)
 
-grt: cts
-	$(call run_stage,grt,cts,$(COMMON) flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
+cts-hold: cts
+	$(call run_stage,cts_hold,cts,$(COMMON) flow/report.tcl flow/cts_hold.tcl $(SDC),,\
+	  $(BUILD)/5_cts.odb,\
+	  $(OPENROAD) flow/cts_hold.tcl)
+
+grt: cts-hold
+	$(call run_stage,grt,cts_hold,$(COMMON) flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
 	  $(BUILD)/6_grt.odb,\
 	  { $(OPENROAD) flow/grt.tcl && $(OPENROAD) flow/grt_shift.tcl; })
 

@@ -170,7 +170,7 @@ foreach domain $domains {
   for {set k 0} {$k <= $stages} {incr k} {
     set name clk_${domain}_trunk_$k
     set net [inserted_net [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
-      -location [lindex $points $k] -buffer_name $name -net_name $name]]
+      -location [lindex $points $k] -buffer_name $name -net_name ${name}_net]]
     lappend trunk_nets $net
   }
   dict set roots $domain $net
@@ -207,7 +207,7 @@ foreach domain $domains {
   set trunk_end [[$tap getFirstOutput] getInst]
   set name clk_${domain}_direct
   set buffer [odb::dbInst_create $block $branch_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set moved {}
   foreach term [$tap getITerms] {
@@ -317,7 +317,7 @@ foreach entry $ram_clocks {
 
   set name clk_${domain}_ram_$index
   set buffer [odb::dbInst_create $block $ram_master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $output
@@ -392,7 +392,7 @@ proc add_delay {domain count tag} {
     set net [[driver_output $mux] getNet]
     set name clk_${domain}_delay_${tag}_$k
     insert_buffer -net [$net getName] -buffer_cell $::delay_buffer \
-      -location $location -buffer_name $name -net_name $name
+      -location $location -buffer_name $name -net_name ${name}_net
   }
 }
 
@@ -476,7 +476,7 @@ proc delay_chain {term count tag} {
   set net [$term getNet]
   for {set k 0} {$k < $count} {incr k} {
     set buffer [odb::dbInst_create $block $master ${tag}_$k]
-    set output [odb::dbNet_create $block ${tag}_$k]
+    set output [odb::dbNet_create $block ${tag}_${k}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
@@ -663,7 +663,7 @@ dict for {name flag} $root_cells {
   set from $net
   for {set k 0} {$k < $line_cells} {incr k} {
     set cell [odb::dbInst_create $block $line_master clk_root_line_${lines}_$k]
-    set to [odb::dbNet_create $block clk_root_line_${lines}_$k]
+    set to [odb::dbNet_create $block clk_root_line_${lines}_${k}_net]
     [$cell findITerm A] connect $from
     [$cell findITerm Y] connect $to
     $cell setLocation {*}$location

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_hold.tcl  Hold repair at SS and FF after the clock tree
+# cts_hold.tcl  Hold repair at FF after the clock tree
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -7,10 +7,12 @@ source flow/report.tcl
 
 read_db $build_dir/5_1_cts.odb
 
-# Both corners are loaded, so a divided clock takes the slow corner's
-# latency up to its divider at FF as well. Hold at FF is then repaired
-# against a later capture than sign-off sees, which errs on the safe side.
-read_kit_corners [db_flavours] {SS FF}
+# FF alone is loaded. With SS loaded as well, a divided or forwarded clock
+# took the slow corner's latency up to its divider at FF too, which showed
+# 20,995 hold misses at FF (pcs_data against clk_q_out at -153 ps) that
+# sign-off, one corner at a time, does not see. SS hold was repaired in the
+# stage before.
+read_kit_liberty [db_flavours] FF
 set_dont_use $dont_use_cells
 set_parasitics
 set_wire_rc -clock -layer M5
@@ -24,8 +26,8 @@ note "before repair"
 hold_table
 
 # Hold is repaired here on placement parasitics, because the repair at
-# global route reroutes every buffer it adds, which took over an hour for
-# 10,000 endpoints.
+# global route reroutes every buffer that it adds, which was stopped after
+# 20 minutes with 9,385 endpoints to go.
 repair_timing -hold -hold_margin 10
 step_done repair_hold
 

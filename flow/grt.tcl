@@ -8,7 +8,11 @@ read_db $build_dir/5_cts.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-read_kit_corners [db_flavours] {SS FF}
+# SS alone is loaded. With FF loaded as well, the divided and forwarded
+# clocks take the slow corner's latency up to the divider at FF too, and
+# the repair chased thousands of hold misses that sign-off does not see.
+# FF hold was repaired after the clock tree.
+read_kit_corners [db_flavours] {SS}
 set_dont_use $dont_use_cells
 set_parasitics
 
@@ -46,7 +50,7 @@ repair_timing -setup
 step_done repair_setup
 
 # ----------------------------------------------------------------------------
-# Hold repair, SS and FF
+# Hold repair, SS
 # ----------------------------------------------------------------------------
 # The margin covers the difference between global-route and extracted
 # parasitics on short hold paths.
@@ -75,7 +79,7 @@ timing_summary "timing after repair, global-route parasitics"
 tee -variable paths_output {report_checks -path_delay max -scenes ss -group_path_count 3 \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1}
 puts $report $paths_output
-tee -variable hold_output {report_checks -path_delay min -scenes ff -group_path_count 1 -digits 1}
+tee -variable hold_output {report_checks -path_delay min -scenes ss -group_path_count 1 -digits 1}
 puts $report $hold_output
 tee -variable design_output {report_design_area}
 puts $report $design_output

@@ -97,7 +97,10 @@ proc save_congestion_image {file} {
 # ----------------------------------------------------------------------------
 # Worst and total negative setup slack of each clock at SS, and the worst
 # hold slack at each corner loaded.
-proc timing_summary {title {corners {ss ff}}} {
+proc timing_summary {title {corners {}}} {
+  if {$corners eq ""} {
+    set corners [sta::scenes]
+  }
   note $title
   note [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
   set clock_names {}

@@ -511,7 +511,7 @@ foreach entry $enable_levels {
     }
     set name scan_enable_${level}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     foreach point $cluster {
       set iterm [lindex $point 2]
       $iterm disconnect
