@@ -28,7 +28,9 @@ hold_table
 # Hold is repaired here on placement parasitics, because the repair at
 # global route reroutes every buffer that it adds, which was stopped after
 # 20 minutes with 9,385 endpoints to go.
-repair_timing -hold -hold_margin 10
+# A margin of 10 ps doubled the endpoints to repair (6,929 to 18,148) and
+# took 25,793 buffers, so the margin is small.
+repair_timing -hold -hold_margin 3
 step_done repair_hold
 
 detailed_placement
