@@ -25,12 +25,12 @@ R1   At N = 57 blocks 56 and 57 both go to     serious   N is 54, 55, 56 or 59 t
      2.
 R2   rst_n stops the dividers, so no clk_h or  serious   The plan's fix forced the clk_q outputs   rst_alone, both_min,
      clk_q flip-flop sees an edge during the             low asynchronously. It was replaced by    reset_phase, four-state
-     reset. cfg_in_ready keeps 1, or X from              the synchronous scheme of C1 and C2.      simulation (not run yet)
+     reset. cfg_in_ready keeps 1, or X from              the synchronous scheme of C1 and C2.      simulation (run F01)
      power-up, and the first clk_q edge comes
      after the release.
 R3   The valid flags in the history RAMs       serious   A fill counter holds pcs_valid low until  dprst_alone (every word after
      survive a reset, so after dp_rst_n about            n = 196. The RAM wrappers use models      the release checked), four-
-     42 clk_q words of old data come out with            written from the Liberty pins with plain  state simulation (not run yet)
+     42 clk_q words of old data come out with            written from the Liberty pins with plain  state simulation (run F01)
      pcs_valid high, and X after power-up.               overwrite.
      The kit's RAM Verilog ORs each write
      into the old word.
@@ -46,7 +46,7 @@ R5   The stage at which utilization is 54 %    serious   Utilization is measured
 R6   A matching delay on clk_f for the         serious   No fixed delay. The trees are balanced    clock report of skew,
      divider (about 70 ps) and the test mux              to a common mean latency with delay only  insertion and mean latency per
      (about 28 ps) leaves the clk_f tree                 on an early tree, and clk_f is budgeted   domain at SS and FF after the
-     about 250 ps to reach the east edge,                at 300 ps with strong LVT buffers.        first tree (no tree yet)
+     about 250 ps to reach the east edge,                at 300 ps with strong LVT buffers.        first tree (runs C01 to C04)
      against about 300 ps for such trees in
      ASAP7.
 R7   The planned size read as 50,000 cells     minor     None needed. The locked ceiling is        run record of the single-

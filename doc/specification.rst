@@ -54,16 +54,16 @@ One engine is synthesized alone first to check its estimate. N and the die are
 then fixed from the first full synthesis. The values below are recorded here
 and nowhere else, and the right-hand column is filled at that point.
 
-=======================================  ===================================  ===================================
+=======================================  ===================================  ======================================
 Quantity                                 Plan or estimate                     Set value
-=======================================  ===================================  ===================================
-ENGINES (N)                              56, allowed 54, 55, 56, 59 to 64     set at the first synthesis
-Cells                                    about 51,000                         set at the first synthesis
-Flip-flops                               at least 16,000                      set at the first synthesis
-Cell area after scan swap, plus 12 %     about 12,000 um2                     set at the first synthesis
-Die width x height                       about 228 x 152 um (estimate)        set at the first synthesis
-Scan chain length, longest               about 1,000                          set at the first synthesis
-=======================================  ===================================  ===================================
+=======================================  ===================================  ======================================
+ENGINES (N)                              56, allowed 54, 55, 56, 59 to 64     54 (run S01)
+Cells                                    about 51,000                         117,427 at synthesis (run P04)
+Flip-flops                               at least 16,000                      25,318 (run P04)
+Cell area after scan swap, plus 12 %     about 12,000 um2                     16,181 um2 synthesized (run P04)
+Die width x height                       about 228 x 152 um (estimate)        276.21 x 184.14 um (run P02)
+Scan chain length, longest               about 1,000                          1,804 (run P04)
+=======================================  ===================================  ======================================
 
 2  Block schedule
 =================
@@ -473,15 +473,28 @@ script beside the clk_f pin.
 8.2  Trees
 ----------
 
-Each root gets its own tree, and the flow stops if any root has no tree. No
-fixed delay is put on the clk_f branch to match the divider, because clk_f must
-reach the east edge within its insertion budget. The clk_f tree spans the
-writer strip, the history RAMs and the output strip, so it comes out deeper
-than the divided trees. The trees are balanced to a common mean latency, and
-delay is added only to a tree that comes out early. The clk_f tree is budgeted
-at 300 ps at SS, with strong LVT buffers and the wire RC of its trunk. The
-trunk of each clock runs on M6 and M7 from the root to the centre of the array
-with a non-default rule.
+Each root drives a trunk of BUFx16f buffers at most 60 um apart, from its mux
+beside the clk_f pin to the centre of its sinks, west to east and then north
+or south. The trunks and every tree net that drives only buffers carry a
+non-default rule of double width and spacing on M4 to M7. At the end of each
+trunk the registers that no clock gate serves are moved to a direct branch,
+so that the tree builder grows one tree for them and one for the clock
+gates, each of which starts a branch of its own. RAM clock pins are taken off
+before the trees are built and get a buffer beside the RAM, fed from the same
+net as the nearest leaf buffer of their old tree. The clock root's own
+registers stay on the clk_f pin, ahead of any tree.
+
+The tree builder balances neither the branches of a domain nor the three
+domains. Every branch whose mean register latency lies behind the latest of
+its domain gets delay buffers at its input, and then each domain whose mean
+lies behind the latest gets delay buffers after its mux. No fixed delay is
+put on clk_f. The clock root's outputs (phase and the reset requests) reach
+registers about 650 ps later in clock latency than their own, so each of the
+root's nets that leaves it gets a delay line of about 550 ps at SS in front
+of its outside loads. The targets are a skew of 80 ps within a domain, an
+insertion delay of 350 ps for clk_f and 420 ps for clk_h and clk_q, and mean
+latencies within 40 ps of clk_f's. The first trees meet the skew and the
+match and miss the insertion by about 350 ps (runs C01 to C04).
 
 8.3  Crossings
 --------------
@@ -677,8 +690,8 @@ counts, and chains of one domain differ in length by at most one flip-flop.
 They are stitched after synthesis, and in the RTL scan_in is unused and
 scan_out is tied low. Every flip-flop has a synchronous reset or none, because
 no ASAP7 scan flip-flop has an asynchronous one. The divider registers and the
-reset synchronizers are left out of the chains. At 100 MHz a chain of 1,000
-flip-flops shifts in 10 us.
+reset synchronizers are left out of the chains. At 100 MHz the longest chain
+(1,804 flip-flops, run P04) shifts in 18 us.
 
 12  Resets
 ==========

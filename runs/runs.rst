@@ -7,13 +7,26 @@ sources it used. WNS is the worst setup slack per clock at SS with 5 % OCV
 derates and the specification's uncertainty. Clocks are ideal until a clock
 tree is built, so placed figures carry no skew. Figures that rest on the RAMs'
 typical-only views are estimates. A dash means that the stage did not give
-the figure.
+the figure. Hold is the worst hold slack at the corner named. "none" marks a
+run of a working version of the scripts that was not committed.
 
-===  ==========  ==============  ==============================  ========  ====  ========  ===  ================  =======================
-Run  Commit      Stage reached   WNS clk_f / clk_h / clk_q (ps)  TNS (ps)  Hold  Overflow  DRC  Area              Record
-===  ==========  ==============  ==============================  ========  ====  ========  ===  ================  =======================
-S01  6cf332d     synthesis       at synthesis, see record        -         -     -         -    16,170 um2 cells  s01_first_synthesis.rst
-B01  782ba0f     bench, mutants  -                               -         -     -         -    -                 b01_bench.rst
-P01  739f524     placement       +54.4 / +153.0 / +295.9         0         -     -         -    276.2 x 184.1 um  p01_placement.rst
-P02  b545fa4     placement       +1.4 / +189.8 / +357.9          0         -     -         -    276.2 x 184.1 um  p02_placement.rst
-===  ==========  ==============  ==============================  ========  ====  ========  ===  ================  =======================
+===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
+Run  Commit      Stage reached   WNS clk_f / clk_h / clk_q (ps)  TNS (ps)  Hold (ps)  Overflow  DRC             Area              Record
+===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
+S01  6cf332d     synthesis       at synthesis, see record        -         -          -         -               16,170 um2 cells  s01_first_synthesis.rst
+B01  782ba0f     bench, mutants  -                               -         -          -         -               -                 b01_bench.rst
+P01  739f524     placement       +54.4 / +153.0 / +295.9         0         -          -         -               276.2 x 184.1 um  p01_placement.rst
+P02  b545fa4     placement       +1.4 / +189.8 / +357.9          0         -          -         -               276.2 x 184.1 um  p02_placement.rst
+F01  3663f6f     four-state sim  -                               -         -          -         -               -                 f01_four_state.rst
+B02  3663f6f     bench, mutants  -                               -         -          -         -               -                 f01_four_state.rst
+P03  6a24051     placement       +4.0 / +219.8 / +358.7          0         -          -         -               120,587 cells     p03_placement_scan.rst
+P04  3663f6f     scan chains     +22.1 / +210.9 / +352.3         0         -          -         -               120,954 cells     p03_placement_scan.rst
+C01  none        clock tree      not repaired                    -         -          -         -               -                 c01_clock_tree.rst
+C02  none        clock tree      -5.4 / +228.9 / +181.9          -9.7      +5.0 SS    -         -               133,179 cells     c01_clock_tree.rst
+C03  f7e3779     clock tree      -3.1 / +144.1 / +178.0          -4.4      -175.7 SS  -         -               140,243 cells     c01_clock_tree.rst
+C04  f1eb06f     clock tree      -0.2 / +144.1 / +59.5           -0.3      +4.5 SS    -         -               141,085 cells     c01_clock_tree.rst
+C05  ddbc91f     FF hold repair  see C04, SS not re-timed        -         -37.4 FF   -         -               156,641 cells     c01_clock_tree.rst
+R00  358bbee     detailed route  +4.2 / +128.5 / +322.3 (grt)    0         +9.2 FF    0         5,477, stopped  122,841 cells     g01_global_route.rst
+G01  f7e3779     global route    -20.1 / +109.1 / +55.3          -81.2     -179.2 SS  0         -               -                 g01_global_route.rst
+G02  ddbc91f     global route    -8.2 / +111.8 / +44.4           -8.2      +10.7 SS   0         -               159,933 cells     g01_global_route.rst
+===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

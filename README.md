@@ -11,7 +11,7 @@ and two history RAMs put the results back in line order. The block is
 implemented flat in ASAP7 at SS (0.63 V, 100 C) as `farnham_dfe`, with 8
 sample RAMs and 2 history RAMs.
 
-![Placed layout](runs/p02_place.png)
+![Routing congestion after global route, run G02](runs/g02_grt.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
@@ -20,51 +20,67 @@ integration notes in `doc/integration.rst`.
 ## Targets and results
 
 Each figure names the run that made it, and each run names its commit in
-`runs/runs.rst`. Figures that rest on the RAMs' typical-only timing views are estimates.
+`runs/runs.rst`. Figures that rest on the RAMs' typical-only timing views are
+estimates. No run has finished detailed routing yet, so nothing below is a
+sign-off figure.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 25 symbols per clk_f | 25.0 (bench figure `symbols_per_clk_f`) | B01 |
-| Bench | every run passes | 11 of 11 runs pass | B01 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | B01 |
-| Coverage | 90 % lines and branches | 98.2 % lines, 98.5 % branches | B01 |
-| Cells | about 50,000 | 117,184 (109,355 logic) at ENGINES = 54: missed | S01 |
-| Engine loop | one clk_h at SS | met; not among the worst clk_h paths (worst +189.8 ps) | P02 |
-| Placed WNS clk_f | -47 ps or better (5 %) | +1.4 ps with ideal clocks (+54.4 ps timing-driven, P01) | P02 |
-| Placed WNS clk_h | -94 ps or better | +189.8 ps | P02 |
-| Placed WNS clk_q | -188 ps or better | +357.9 ps | P02 |
-| Outline | 3:2 at 54 % of the core less the keep-out | 276.2 x 184.1 um die, 50.4 % at placement (54 % applies to the routed design) | P02 |
-| Clock skew, insertion, latency match | 80 ps, 350/420 ps, 40 ps | not built yet (no clock tree) | |
+| Throughput | 25 symbols per clk_f | 25.0 (bench figure `symbols_per_clk_f`) | B02 |
+| Bench | every run passes | 11 of 11 runs pass | B02 |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | B02 |
+| Coverage | 90 % lines and branches | 98.2 % lines, 98.5 % branches, in CI | B02 |
+| Four-state simulation | no control output unknown after reset | none on the RTL and the synthesized netlist; one statistics data word unknown with its valid (listed) | F01 |
+| Scan | 16 chains, balanced, no domain crossed | 2 / 13 / 1 chains on clk_f / clk_h / clk_q, longest 1,804; flush passes on every chain | P04 |
+| Cells | about 50,000 | 117,427 at synthesis at ENGINES = 54, 159,933 at global route: missed | P04, G02 |
+| Engine loop | one clk_h at SS | met; clk_h is not the limiting clock | P04 |
+| Placed WNS clk_f / clk_h / clk_q | -47 / -94 / -188 ps or better (5 %) | +22.1 / +210.9 / +352.3 ps, ideal clocks | P04 |
+| Global-route WNS clk_f / clk_h / clk_q | 0 or better at sign-off | -8.2 / +111.8 / +44.4 ps with the trees, no overflow | G02 |
+| Hold | 0 or better at SS and FF, both modes | func +10.7 ps at SS; shift -5.2 ps (SS) and -3.0 ps (FF) on one endpoint; func FF not timed after global route | G02 |
+| Clock skew within a domain | 80 ps or less | 77 / 39 / 41 ps at SS on estimated parasitics | C03 |
+| Insertion delay | 350 ps clk_f, 420 ps clk_h and clk_q | 790 / 746 / 758 ps: missed | C03 |
+| Latency match | mean within 40 ps of clk_f | -6 / +5 ps (clk_h / clk_q) | C03 |
+| Outline | 3:2 at 54 % of the core less the keep-out | 276.2 x 184.1 um die; 58.0 % at global route, before fill: missed | G02 |
 | Static IR drop | 3 % per rail | not run yet | |
-| SLVT share | 28 % or less | 0 % (LVT only) at synthesis | S01 |
+| SLVT share | 28 % or less | 0 % (LVT only) | P04 |
 | Sign-off | SIGNOFF PASS in both modes | not run on a routed design | |
 
 ## Closed and open
 
 Closed: the specification and its review table, the reference model with its
 schedule checks, the full-size RTL at ENGINES = 54, the self-checking bench
-(11 runs, mutants and coverage above their bars), the functional and shift
-constraints, and the flow through placement.
+(11 runs, mutants and coverage above their bars), the four-state reset
+simulation, the functional and shift constraints, scan stitching with its
+flush test and chain checks, the clock tree stage and the project's own
+check scripts (each seen to fail on a damaged input).
 
 Open:
 
+* No detailed route has finished, so there is no GDS, extraction, final
+  timing or full sign-off run, and the RTL is not frozen. The detailed route
+  of run G02 was started at the end of this session. The trial route (run
+  R00) was held up by the unbuffered scan enable net, which now has a tree
+  of its own.
+* Insertion delay misses its target by about 350 ps on every clock (runs
+  C01 to C04).
+* Utilization is 58.0 % at global route against the 54 % that applies to the
+  routed design. The branch trims and about 32,000 hold buffers at SS, FF and
+  in shift mode exceed the 12 % growth that sized the die. Two thirds of the
+  FF hold misses are scan inputs of chain neighbours on different clock
+  branches (run C05), so the chains are to be ordered by clock branch, and
+  the die fixed after the first routed run.
 * The cell count is more than twice the planned 50,000 (run S01).
-* No clock tree, routing, GDS, extraction or full sign-off run exists yet,
-  so skew, insertion delay, IR drop, DRC, LVS and final timing are not
-  measured. The design is not signed off.
-* Scan chains are not stitched; the scan flip-flops are swapped in at
-  placement.
-* The clk_f margin after placement is 1.4 ps, in the statistics unit's
-  symbol count, before any clock tree (run P02).
-* The four-state simulation, the clock report and the scan flush test are
-  not written yet.
+* One statistics reply word is unknown in the four-state simulation of the
+  netlist while its valid is high, from a reset that synthesis folded into
+  feedback (run F01). Control outputs are known.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), Yosys with its built-in
-`read_slang`, OpenROAD, Verilator, Python 3 and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME` (default `/opt/orfs/flow`).
+`read_slang`, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3 and the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (default
+`/opt/orfs/flow`).
 
 ## Test command
 
@@ -72,10 +88,19 @@ OpenROAD-flow-scripts under `$FLOW_HOME` (default `/opt/orfs/flow`).
 make test
 ```
 
-It runs `signoff run signoff/farnham_dfe.toml --only lock,design,bench,mutants`
+It runs `signoff run signoff/farnham_dfe.toml --only lock,design,bench,coverage,mutants`
 and the reference model's checks (`python3 model/check_schedule.py` and
 `python3 model/gen_vectors.py --check`). CI (`.ci/run`) runs it, then the
-flow through placement (`make place`), `signoff run --early` on the placed
-database (`make early`) and the floorplan check (`make check-floorplan`).
+flow through placement and scan stitching (`make place`, `make scan`),
+`signoff run --early` on the placed database (`make early`), the floorplan
+and chain check (`make check-floorplan`), the scan flush through the stitched
+netlist (`make scan-flush`) and the four-state simulation of the RTL and the
+synthesized netlist (`make four-state`).
 
-`make` rebuilds every result from the committed files into `build/`.
+`make` rebuilds every result from the committed files into `build/`, through
+the clock tree (`make cts`), routing (`make grt`, `make route`), the final
+views (`make finish`) and the GDS (`make gds`). `make signoff` runs the full
+sign-off and then `scripts/own_checks.sh`: the flush and four-state
+simulations on the final netlist, the SLVT share, the utilization, the
+keep-out and the clock report at SS and FF. A failed own check whose key
+stands in `signoff/pending` is reported as a listed miss.
