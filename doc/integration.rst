@@ -111,8 +111,31 @@ above the M9 pins adds to the block's own, so the chip's IR budget must leave
 the block its 3 % share. The logic power is set at the first power analysis,
 from the activity of the sustained workload.
 
-8  Hand-off views
-=================
+8  Scan
+=======
+
+The block has 16 scan chains, each from scan_in[i] to scan_out[i]. No chain
+crosses a clock domain, so two chains serve clk_f, thirteen clk_h and one
+clk_q. The table below gives their lengths (run P04).
+
+========  ======  ================
+Chains    Domain  Flip-flops each
+========  ======  ================
+1, 15     clk_f   1,803 to 1,804
+0, 2-13   clk_h   1,605 to 1,606
+14        clk_q   803
+========  ======  ================
+
+Every scan flip-flop has only an inverting output, so each chain returns its
+input inverted when its length is odd. In shift mode test_mode and scan_en
+are held high, clk_f is held low and test_clk (100 MHz) clocks every chain
+through the root muxes. The longest chain shifts in 18 us. scan_en drives a
+buffer tree inside the block and must be steady before the first test_clk
+edge. The order of the flip-flops in each chain is written by the flow to
+``scan_chains.txt`` in the build folder.
+
+9  Hand-off views
+==================
 
 The Makefile builds the views below from a clean checkout.
 
