@@ -79,8 +79,27 @@ map (``runs/g02_grt.png``), with the keep-out at the south-west corner.
 4  Open points
 ==============
 
-G02's detailed route (``make route`` at 14 threads) was started at the end
-of this record and had not finished when it was written. In R00 the global-route hot spots were south
+G02's detailed route (``make route`` at 14 threads, run R01) was still
+running when this record was written. Pin access took 5 minutes and guide
+processing under one, against 33 minutes in R00, now that scan_en is
+buffered. Its passes left the violations below, at a peak of 30 GB.
+
+=====  ==========  =======
+Pass   Violations  Minutes
+=====  ==========  =======
+0      74,018      15
+1      16,477      15
+2      15,476      13
+3      5,450       10
+4      3,356       7
+5      2,641       6
+6      2,178       5
+=====  ==========  =======
+
+After pass 6 most of what is left is the rule "Rect Only" on M4 (1,125) and
+M5 (867). The only wires of non-default width are the clock nets under the
+double-width rule, which covers M4 to M7, so the rule is the likely cause
+and is to be limited to M6 and M7 in the next pass. In R00 the global-route hot spots were south
 of the north sample RAMs of groups 5 and 6 (up to 94 % on M6), the strip
 east of the keep-out (94 % on M3 and M5) and the east output strip (95 % on
 M5), with no gcell over capacity. The three SPEF corners come from one set

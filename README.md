@@ -58,9 +58,13 @@ Open:
 
 * No detailed route has finished, so there is no GDS, extraction, final
   timing or full sign-off run, and the RTL is not frozen. The detailed route
-  of run G02 was started at the end of this session. The trial route (run
+  of G02 (run R01) was still running at 2,178 violations after its seventh
+  pass, most of them "Rect Only" on M4 and M5, which the clock nets'
+  double-width rule on those layers is likely to cause. The trial route (run
   R00) was held up by the unbuffered scan enable net, which now has a tree
   of its own.
+* The LEF and Liberty hand-off views named in the integration notes are not
+  built yet.
 * Insertion delay misses its target by about 350 ps on every clock (runs
   C01 to C04).
 * Utilization is 58.0 % at global route against the 54 % that applies to the
