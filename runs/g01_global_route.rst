@@ -96,8 +96,10 @@ Pass   Violations  Minutes
 6      2,178       5
 =====  ==========  =======
 
-After pass 6 most of what is left is the rule "Rect Only" on M4 (1,125) and
-M5 (867). The only wires of non-default width are the clock nets under the
+Passes 7 to 14 took the count down slowly, to 1,857, 1,650, 1,499, 1,384,
+1,292, 1,230, 1,182 and 1,135, at 4 to 9 minutes a pass. After pass 6 most
+of what is left is the rule "Rect Only" on M4 (1,125) and M5 (867), and after
+pass 14 it is 1,107 of the 1,135 (474 on M4, 633 on M5). The only wires of non-default width are the clock nets under the
 double-width rule, which covers M4 to M7, so the rule is the likely cause
 and is to be limited to M6 and M7 in the next pass. In R00 the global-route hot spots were south
 of the north sample RAMs of groups 5 and 6 (up to 94 % on M6), the strip
