@@ -78,7 +78,7 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call run_stage,place,pdn,$(COMMON) flow/place.tcl $(SDC),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN),\
+	$(call run_stage,place,pdn,$(COMMON) flow/report.tcl flow/place.tcl $(SDC),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN),\
 	  $(BUILD)/4_place.odb,\
 	  $(OPENROAD) flow/place.tcl)
 
@@ -98,17 +98,17 @@ cts-hold: cts
 	  $(OPENROAD) flow/cts_hold.tcl)
 
 grt: cts-hold
-	$(call run_stage,grt,cts_hold,$(COMMON) flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
+	$(call run_stage,grt,cts_hold,$(COMMON) flow/report.tcl flow/routing.tcl flow/grt.tcl flow/grt_shift.tcl $(SDC) constraints/shift.sdc,,\
 	  $(BUILD)/6_grt.odb,\
 	  { $(OPENROAD) flow/grt.tcl && $(OPENROAD) flow/grt_shift.tcl; })
 
 route: grt
-	$(call run_stage,route,grt,$(COMMON) flow/routing.tcl flow/route.tcl $(SDC),,\
+	$(call run_stage,route,grt,$(COMMON) flow/report.tcl flow/routing.tcl flow/route.tcl $(SDC),,\
 	  $(BUILD)/7_route.odb,\
 	  $(OPENROAD) flow/route.tcl)
 
 finish: route
-	$(call run_stage,finish,route,$(COMMON) flow/routing.tcl flow/finish.tcl $(SDC),,\
+	$(call run_stage,finish,route,$(COMMON) flow/report.tcl flow/routing.tcl flow/finish.tcl $(SDC),,\
 	  $(BUILD)/final.odb,\
 	  $(OPENROAD) flow/finish.tcl)
 

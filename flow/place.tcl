@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
+source flow/report.tcl
 
 read_db $build_dir/3_pdn.odb
 set block [ord::get_db_block]
@@ -12,19 +13,7 @@ read_kit_liberty [db_flavours] SS
 set_dont_use $dont_use_cells
 set_parasitics
 
-set report_file $build_dir/4_place.rpt
-set report [open $report_file w]
-
-proc note {text} {
-  puts $text
-  puts $::report $text
-}
-
-proc fail {text} {
-  note "FAIL: $text"
-  close $::report
-  error $text
-}
+open_report $build_dir/4_place.rpt
 
 # ----------------------------------------------------------------------------
 # Scan flip-flop swap
@@ -70,10 +59,7 @@ step_done scan_swap
 # ----------------------------------------------------------------------------
 # Any warning while reading the SDC (a name that matches nothing) stops the
 # stage.
-tee -variable sdc_output [list read_sdc $::env(SDC)]
-if {[regexp -line {^.*WARNING.*$} $sdc_output line]} {
-  fail "SDC warning: $line"
-}
+read_constraints $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -230,29 +216,7 @@ foreach name $listed {
 }
 note "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
 
-note [format "%-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
-set clock_names {}
-foreach clock [all_clocks] {
-  lappend clock_names [get_property $clock name]
-}
-foreach clock [lsort $clock_names] {
-  # A later search frees the path ends of an earlier one, so each figure
-  # is taken before the next search.
-  set worst [find_timing_paths -path_group $clock -group_path_count 1]
-  if {[llength $worst] == 0} {
-    note [format "%-10s %10s" $clock "no paths"]
-    continue
-  }
-  set wns [get_property [lindex $worst 0] slack]
-  set total 0.0
-  set count 0
-  foreach path [find_timing_paths -path_group $clock -slack_max 0 \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-    incr count
-  }
-  note [format "%-10s %10.1f %12.1f %10d" $clock $wns $total $count]
-}
+setup_table
 
 tee -variable paths_output {report_checks -path_delay max -group_path_count 3 \
   -format full_clock_expanded -fields {fanout cap slew} -digits 1}

@@ -7,9 +7,12 @@ proc open_report {path} {
   set ::report [open $path w]
 }
 
+# The report is flushed at every line, so that a stage stopped in a long
+# step still leaves its figures so far.
 proc note {text} {
   puts $text
   puts $::report $text
+  flush $::report
 }
 
 proc fail {text} {
@@ -18,6 +21,7 @@ proc fail {text} {
   error $text
 }
 
+# Any warning while reading (a name that matches nothing) stops the stage.
 proc read_constraints {path} {
   tee -variable sdc_output [list read_sdc $path]
   if {[regexp -line {^.*WARNING.*$} $sdc_output line]} {

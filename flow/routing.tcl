@@ -3,32 +3,16 @@
 # ----------------------------------------------------------------------------
 
 # Every stage opens ::report on its own report file before using these.
-# The report is flushed at every line, so that a stage stopped in a long
-# step still leaves its figures so far.
-proc note {text} {
-  puts $text
-  puts $::report $text
-  flush $::report
-}
-
-proc fail {text} {
-  note "FAIL: $text"
-  close $::report
-  error $text
-}
+source flow/report.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # Clocks are propagated from the tree on. IDEAL_CLOCKS=1 keeps them ideal,
-# for trial routes of a placed database that has no tree yet. Any warning
-# while reading (a name that matches nothing) stops the stage.
+# for trial routes of a placed database that has no tree yet.
 proc read_mode_sdc {sdc} {
   set ::clock_tree_built [expr {!([info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS))}]
-  tee -variable sdc_output [list read_sdc $sdc]
-  if {[regexp -line {^.*WARNING.*$} $sdc_output line]} {
-    fail "SDC warning: $line"
-  }
+  read_constraints $sdc
   note "constraints: $sdc, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 }
 

@@ -2,37 +2,10 @@
 # check_keepout.tcl  PLL keep-out free of cells and low routing
 # ----------------------------------------------------------------------------
 
-set database  build/flow/farnham_dfe/final.odb
-if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
-  set database $::env(ODB)
-}
-set report_file ""
-if {[info exists ::env(REPORT)]} {
-  set report_file $::env(REPORT)
-}
+source scripts/check_common.tcl
+
 set lowest_free_layer M6
 set blocked_layers    {M1 M2 M3 M4 M5}
-
-set lines {}
-
-proc note {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {verdict} {
-  note $verdict
-  if {$::report_file ne ""} {
-    set handle [open $::report_file w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
-
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
 
 proc inside {x0 y0 x1 y1} {
   return [expr {$x0 < $::region_x1 && $x1 > $::region_x0

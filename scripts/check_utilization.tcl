@@ -2,36 +2,9 @@
 # check_utilization.tcl  Utilization of the core less the keep-out
 # ----------------------------------------------------------------------------
 
-set database  build/flow/farnham_dfe/final.odb
-if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
-  set database $::env(ODB)
-}
-set report_file ""
-if {[info exists ::env(REPORT)]} {
-  set report_file $::env(REPORT)
-}
+source scripts/check_common.tcl
+
 set utilization_limit 54.0
-
-set lines {}
-
-proc note {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {verdict} {
-  note $verdict
-  if {$::report_file ne ""} {
-    set handle [open $::report_file w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
-
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
 
 # A check that stops on an error fails.
 if {[catch {

@@ -2,32 +2,9 @@
 # check_vt_share.tcl  Threshold-voltage mix of the standard cells
 # ----------------------------------------------------------------------------
 
-set database  build/flow/farnham_dfe/final.odb
-if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
-  set database $::env(ODB)
-}
-set report_file ""
-if {[info exists ::env(REPORT)]} {
-  set report_file $::env(REPORT)
-}
+source scripts/check_common.tcl
+
 set slvt_limit 28.0
-
-set lines {}
-
-proc note {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {verdict} {
-  note $verdict
-  if {$::report_file ne ""} {
-    set handle [open $::report_file w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
 
 # A check that stops on an error fails.
 if {[catch {

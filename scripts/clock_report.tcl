@@ -2,18 +2,11 @@
 # clock_report.tcl  Clock tree skew, insertion and latency match
 # ----------------------------------------------------------------------------
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source scripts/check_common.tcl
 
-set database     [setting ODB build/flow/farnham_dfe/final.odb]
 set sdc_file     [setting SDC constraints/func.sdc]
 set corners      [string toupper [setting CORNERS {SS FF}]]
 set threads      [setting THREADS 2]
-set report_file  [setting REPORT ""]
 
 # ----------------------------------------------------------------------------
 # Targets (ps)
@@ -23,23 +16,6 @@ set skew_limit      80.0
 set insertion_limit [dict create clk_f 350.0 clk_h 420.0 clk_q 420.0]
 set match_limit     40.0
 set listed_sinks    5
-
-set lines {}
-
-proc note {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {verdict} {
-  note $verdict
-  if {$::report_file ne ""} {
-    set handle [open $::report_file w]
-    puts $handle [join $::lines "\n"]
-    close $handle
-  }
-  exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
 
 # ----------------------------------------------------------------------------
 # One session per corner
