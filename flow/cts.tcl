@@ -116,7 +116,6 @@ note "RAM clock pins held apart: [llength $ram_clocks]"
 # the end of the trunk.
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step   60.0
-set trunk_nets   {}
 
 proc sink_centre {net} {
   set x 0.0
@@ -171,7 +170,6 @@ foreach domain $domains {
     set name clk_${domain}_trunk_$k
     set net [inserted_net [insert_buffer -net [$net getName] -buffer_cell $trunk_buffer \
       -location [lindex $points $k] -buffer_name $name -net_name ${name}_net]]
-    lappend trunk_nets $net
   }
   dict set roots $domain $net
 
@@ -488,10 +486,11 @@ proc delay_chain {term count tag} {
   $term connect $net
 }
 
+# Each round's measure after its buffers serves the next round.
 set trim_step  20.0
 set trim_count 0
+set means [branch_means]
 for {set round 0} {$round < 3} {incr round} {
-  set means [branch_means]
   set added {}
   dict for {domain branches} $means {
     set latest [tcl::mathfunc::max {*}[dict values $branches]]
@@ -531,15 +530,16 @@ for {set round 0} {$round < 3} {incr round} {
   if {$used > 0} {
     set trim_step [expr {max(10.0, $gained / $used)}]
   }
+  set means $after
 }
 note "trim buffers: $trim_count"
 step_done branch_trim
 
 set delay_step   24.0
 set tolerance    10.0
-set latest [tcl::mathfunc::max {*}[dict values [domain_means]]]
+set means  [domain_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
 for {set round 0} {$round < 4} {incr round} {
-  set means [domain_means]
   note [format "latency round %d  clk_f %.1f  clk_h %.1f  clk_q %.1f ps  (%.1f ps a buffer)" \
     $round [dict get $means f] [dict get $means h] [dict get $means q] $delay_step]
   set added {}
@@ -566,6 +566,7 @@ for {set round 0} {$round < 4} {incr round} {
     lappend steps [expr {([dict get $means_after $domain] - $before) / $count}]
   }
   set delay_step [tcl::mathfunc::max $delay_step {*}$steps]
+  set means $means_after
 }
 step_done latency_match
 
@@ -635,7 +636,7 @@ proc feeds_clock_wrapper {net} {
   return 0
 }
 
-set root_latency [expr {[tcl::mathfunc::min {*}[dict values [domain_means]]] - 150.0}]
+set root_latency [expr {[tcl::mathfunc::min {*}[dict values $means]] - 150.0}]
 set line_cells [expr {max(0, int($root_latency / 55.0))}]
 set line_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set lines 0
