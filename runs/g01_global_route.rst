@@ -79,8 +79,8 @@ map (``runs/g02_grt.png``), with the keep-out at the south-west corner.
 4  Open points
 ==============
 
-G02's detailed route (``make route`` at 14 threads, run R01) was still
-running when this record was written. Pin access took 5 minutes and guide
+G02's detailed route (``make route`` at 14 threads, run R01) was stopped
+during its sixteenth pass, after about two and a quarter hours. Pin access took 5 minutes and guide
 processing under one, against 33 minutes in R00, now that scan_en is
 buffered. Its passes left the violations below, at a peak of 30 GB.
 

@@ -58,7 +58,7 @@ Open:
 
 * No detailed route has finished, so there is no GDS, extraction, final
   timing or full sign-off run, and the RTL is not frozen. The detailed route
-  of G02 (run R01) was still running at 1,135 violations after its fifteenth
+  of G02 (run R01) was stopped at 1,135 violations after its fifteenth
   pass, 1,107 of them "Rect Only" on M4 and M5, which the clock nets'
   double-width rule on those layers is likely to cause. The trial route (run
   R00) was held up by the unbuffered scan enable net, which now has a tree
