@@ -569,7 +569,7 @@ Level       Cells (each domain)          Placed at                           Dri
 ==========  ===========================  ==================================  ========================================
 Root        test mux AO22x2, root gate   beside the clk_f pin                its domain's trunk
             ICGx4
-Trunk       2 BUFx12f                    at the root gate, and 92 um along   92 um each, east on M6 along the root's
+Trunk       2 BUFx12f                    at the root gate, and 87 um along   87 um each, east on M6 along the root's
                                          the trunk                           row to x = 135.7 um, then north on M7
 H-tree 1    1 BUFx12f for each side      core centre (135.7, 90.5) um        66.8 um east or west on M6
 H-tree 2    1 BUFx12f for every 4 tap    (68.9, 90.5) and (202.4, 90.5) um   44.1 um north or south on M7, then 33.4
@@ -577,7 +577,7 @@ H-tree 2    1 BUFx12f for every 4 tap    (68.9, 90.5) and (202.4, 90.5) um   44.
             end of level 1 on its side
 Tap         1 BUFx16f for every group    centre of its group, reached from   a group of at most 6 gate-level cells of
             of gate-level cells          the tap point x = 35.5, 102.3,      its region, within 30 um
-                                         169.0, 235.8 um, y = 46.3, 134.6
+                                         169.1, 235.8 um, y = 46.3, 134.6
 Gate level  ICGx1 (functional gates),    centre of its own sinks             one local tree, or one RAM clock pin
             BUFx2 (ungated groups and
             RAM pins)
@@ -586,17 +586,20 @@ Leaf        1 BUFx12f for every 30       centre of its sinks                 reg
             sinks
 ==========  ===========================  ==================================  ========================================
 
-The eight tap points split the core into regions of 70.2 x 92.9 um, four
-columns by two rows. None falls on a macro or in the keep-out. The taps of the
-south row lie between the keep-out, the south sample RAMs and the history
-RAMs (y = 48.6 um, below the history RAMs at 54 um), and those of the north row
-lie between the history RAMs and the north sample RAMs (y = 141.5 um). A
-domain keeps the taps whose region holds at least 64 of its sinks, and a
-gate-level cell in another region joins the nearest tap kept. A branch of the
-H-tree that leads to no kept tap is left out, so clk_q keeps three taps (east
-south, east north and centre-west north in run C12). The tree cells of each
-domain stand side by side at each point, and the trunks run on adjacent
-tracks.
+The eight tap points split the core into regions of 66.8 x 88.3 um, four
+columns by two rows. None falls on a macro. The taps of the south row
+(y = 46.3 um) lie above the south sample RAMs, which end at 35.8 um, and
+1.2 um below the history RAMs, which start at 47.5 um. Those of the north row
+(y = 134.6 um) lie between the history RAMs, which end at 131.5 um, and the
+north sample RAMs, which start at 144.7 um. The west, south tap point lies
+0.1 um inside the keep-out. No cell stands there, because a tap point only
+sets where the level-2 branch ends and every tap buffer stands at the centre
+of its own group. A domain keeps the taps whose region holds at least 64 of
+its sinks, and a gate-level cell in another region joins the nearest tap kept.
+A branch of the H-tree that leads to no kept tap is left out, so clk_q keeps
+three taps (east south, east north and centre-west north in run C12). The tree
+cells of each domain stand side by side at each point, and the trunks run on
+adjacent tracks.
 
 Every register and RAM clock pin of a domain lies below exactly one
 gate-level cell. A functional clock gate is one such cell. The sinks that no
@@ -628,7 +631,8 @@ tree stage fails if any sink lies at another depth. The buffers of the
 trunk, the H-tree, the taps and the local trees are SLVT cells. The test mux,
 the root gates, the functional gates and the matching BUFx2 are LVT, as the
 RTL has them. With LVT buffers throughout, the same structure reaches the
-farthest clk_f register in 377 ps at SS, over the 350 ps limit. The SLVT
+farthest clk_f register in 371 ps at SS (``scripts/latency_budget.tcl``
+with BUFFER_VT=L), over the 350 ps limit. The SLVT
 clock buffers are 1,748 cells in run C12 (393 local roots and 1,221
 leaves), 1.4 % of the block against the 28 % limit. The flow keeps every
 other SLVT cell out of repair.
@@ -689,71 +693,93 @@ Spacing (um)   Stage (ps)      ps per um   Slew at end (ps)
 =============  ==============  ==========  ================
 
 Beyond 100 um the delay per um gains little and the slew grows fast, so the
-trunk is cut in two stages of 92 um. BUFx16f and BUFx24 have the same input
-capacitance as BUFx12f and more intrinsic delay, and are slower on these
-lengths (42.2 and 46.2 ps at 100 um), so they drive only the branched levels,
-where the load is larger.
+trunk is cut into equal stages of at most 92 um, two of about 87 um on the
+current die. BUFx16f and BUFx24 have the same input capacitance as BUFx12f and
+more intrinsic delay, and are slower on these lengths (42.2 and 46.2 ps at
+100 um), so they drive only the branched levels, where the load is larger.
 
 8.2.3  Latency budget
 ~~~~~~~~~~~~~~~~~~~~~
 
-The latency of the farthest register is derived stage by stage below, from
-the SS and FF Liberty with the wire RC of section 8.2.2, by timing each stage
-with its real fanout and wire. It is a register of the east, north region,
-8 gate-level cells on its tap buffer (more than the 6 now allowed), 60 um
-from the tap to its gate. Figures are from the clk_f pin, late, without OCV
-derates. The last column gives the same stages of the latest clk_f register
-in run C12, a gearbox slot register of the east, south region, measured at
-the tree stage on placement parasitics.
+The latency of the farthest register is derived stage by stage below by
+``scripts/latency_budget.tcl``, from the SS and FF Liberty with the wire RC
+of section 8.2.2. The script builds the path as a netlist in which every
+stage drives its real fanout through a distributed RC, with the clock rule's
+0.13 fF/um on the root, trunk and H-tree nets and M6 at the kit's RC on the
+others. The farthest register lies at a corner of its tap region. Its tap
+buffer stands at the corner less half the tap span, 125 um of wire from its
+level-2 buffer, and drives a full group of 6 gate-level cells over 30 um.
+Its gate has the largest local tree found on a late clk_f path, that of the
+gearbox slot 3 gate in run V04 (9 leaves, the farthest 65.7 um from the
+local root), and level 1 drives 7 level-2 buffers, as on clk_f's larger side
+in run V04. Figures are from the clk_f pin, late, without OCV derates. The
+last column gives the same stages of the latest clk_f register in run V04
+(``u_gearbox.slots[3].word[125]_reg``, in the east, south region below a
+gate of the east, north tap), measured on the routed design with extracted
+parasitics by ``scripts/latency_paths.tcl``. Its tap buffer stands 85.6 um
+from its level-2 buffer and 5.2 um from the gate.
 
-==========================================  ========  ========  ============  =============
-Stage                                       SS (ps)   FF (ps)   Sum, SS (ps)  Run C12, SS
-==========================================  ========  ========  ============  =============
-clk_f pin through the test mux              44        24        44            43
-Root gate ICGx4                             31        16        75            30
-Trunk buffer 1, 92 um of M6                 29        20        104           30
-Trunk buffer 2, 46 um of M6 and 46 of M7    32        23        136           36
-H-tree 1, 70.2 um east or west              35        23        171           36
-H-tree 2, 46.4 and 35.1 um to one tap       35        24        206           34
-Tap, 60 um to the gate                      35        24        241           37
-Gate level, ICGx1 or BUFx2                  29        15        270           30
-Local root buffer                           33        19        303           34
-Leaf buffer to the register                 23        14        326           26
-==========================================  ========  ========  ============  =============
+==============================================  ========  ========  ============  ============
+Stage                                           SS (ps)   FF (ps)   Sum, SS (ps)  Run V04, SS
+==============================================  ========  ========  ============  ============
+clk_f pin through the test mux                  43        24        43            41.9
+Root gate ICGx4                                 30        16        73            30.0
+Trunk buffer 1, 87.3 um of M6                   25        17        98            26.3
+Trunk buffer 2, 43.7 um of M6 and 43.6 of M7    29        22        127           30.4
+H-tree 1, 66.8 um east or west                  36        28        163           35.6
+H-tree 2, 73.3 um of M7 and 51.8 of M6          43        35        206           40.7
+Tap, 30 um to the gate                          32        22        238           26.5
+Gate level, ICGx1 or BUFx2                      28        15        266           26.5
+Local root buffer, 9 leaves over 65.7 um        38        27        303           40.3
+Leaf buffer, 30 registers over 20 um            28        18        331           21.5
+==============================================  ========  ========  ============  ============
 
-The farthest clk_f register is thus at 326 ps at SS and 202 ps at FF, and
-run C12 reached 335.8 ps and 222.5 ps. The second trunk buffer drives both
-level-1 buffers, which costs it 3 ps. In clk_h the east level-1 buffer drives
-eight level-2 buffers in 44 ps, and the latest clk_h register (a result
-register of engine group 2) comes to 353.0 ps. A RAM clock pin is two cells
-below its tap and not three. In run C12 the clk_f RAM pins come to 291 to
-297 ps and the earliest clk_f register to 297 ps, and the clk_h RAM read
-clocks to 307 to 309 ps against 309 ps for the earliest clk_h register, so
-the RAM pins no longer set the skew and get no extra cell. An extra cell
-would also take about 25 ps from the hold slack at every RAM input. The
-history RAM pins lie 16 um and 25 um from the east, north tap and are not
-the latest sinks. The figures planned from this and those of run C12 at the
-tree stage are listed below.
+The farthest clk_f register is thus at 331 ps at SS and 223 ps at FF, and run
+V04 reached 319.7 ps and 217.8 ps. The second trunk buffer drives both level-1
+buffers. In clk_h each level-1 buffer drives 11 level-2 buffers, which the
+script times at 43 ps with all 11 inputs at one point, and the farthest clk_h
+register comes to 340 ps. In run V04 the same stage took 52.8 ps, with 105 ps
+of slew at the level-2 inputs, and the latest clk_h register (a sample
+register of engine 4 in group 5) came to 349.9 ps. A RAM clock pin is two
+cells below its tap and not three, and below the farthest tap it comes to
+291 ps at SS and 194 ps at FF. In run V04 the clk_f RAM pins come to 274.2 to
+279.3 ps and the earliest clk_f register to 280.5 ps, so the RAM pins set
+clk_f's earliest sink and add 6.3 ps to its skew. They get no extra cell,
+because one would take about 25 ps from the hold slack at every RAM input. The
+history RAM pins lie 18 um and 23 um from the east, north tap point and are
+not the latest sinks.
+
+The script also times, in each domain, a register of the mean group (a gate in
+the middle of its tap buffer's span, 3 leaves over 20 um) and the nearest
+register (the first gate of the tap buffer at the tap point, one leaf). The
+planned figures below are the derived ones rounded to 5 ps, except where the
+plan keeps a wider margin that the derived figures meet: the latest clk_h and
+clk_q sink at SS (derived 340 ps), the earliest sink at FF (derived 184 ps)
+and the skews (derived 34 to 40 ps at SS). They are listed with those
+of run V04 on the routed design. The derivation takes every branch at its rule
+length and so does not give the spread of a routed tree, which is why run
+V04's skews exceed the derived ones.
 
 ===================================  ========  ========  ============  ============
-Figure                               SS        FF        Run C12, SS   Run C12, FF
+Figure                               SS        FF        Run V04, SS   Run V04, FF
 ===================================  ========  ========  ============  ============
-Latest clk_f sink                    330 ps    205 ps    335.8 ps      222.5 ps
-Latest clk_h and clk_q sink          360 ps    225 ps    353.0 ps      238.1 ps
-Earliest sink, any domain            285 ps    175 ps    291.2 ps      190.2 ps
-Skew, clk_f and clk_q                45 ps     30 ps     44.6, 17.6    32.3, 11.0
-Skew, clk_h                          75 ps     50 ps     46.3 ps       31.8 ps
-Target mean sink latency             320 ps    200 ps    315.7 ps      209.1 ps
-clk_h mean against clk_f's           +10 ps    +5 ps     +16.5 ps      +14.4 ps
-clk_q mean against clk_f's           -5 ps     -5 ps     -16.0 ps      -12.4 ps
+Latest clk_f sink                    330 ps    225 ps    319.7 ps      217.8 ps
+Latest clk_h and clk_q sink          360 ps    230 ps    349.9 ps      250.1 ps
+Earliest sink, any domain            285 ps    175 ps    268.6 ps      176.2 ps
+Skew, clk_f and clk_q                45 ps     30 ps     45.5, 29.6    35.1, 22.5
+Skew, clk_h                          75 ps     50 ps     59.8 ps       55.3 ps
+Target mean sink latency             305 ps    200 ps    298.9 ps      200.8 ps
+clk_h mean against clk_f's           +10 ps    +10 ps    +19.2 ps      +16.5 ps
+clk_q mean against clk_f's           -15 ps    -10 ps    -20.1 ps      -16.3 ps
 ===================================  ========  ========  ============  ============
 
 The three domains share one target mean, because their paths have the same
-cells and wire lengths. They differ only in the load on the tap buffers, which
-is heavier in clk_h, and in the size of the local trees, which are smallest in
-clk_q. A measured mean more than 25 ps from clk_f's is matched by one step,
-either the domain's tap buffers one drive size up or down, or one BUFx12f
-after its root gate. Matching never uses a chain of cells.
+cells and wire lengths. They differ in the load on the level-1 buffers, which
+drive 11 level-2 buffers in clk_h, 7 in clk_f and 2 in clk_q (run V04), and in
+the size of the local trees, which are smallest in clk_q. A measured mean more
+than 25 ps from clk_f's is matched by one step, either the domain's tap
+buffers one drive size up or down, or one BUFx12f after its root gate.
+Matching never uses a chain of cells.
 
 8.2.4  Routing
 ~~~~~~~~~~~~~~
@@ -766,7 +792,7 @@ and M7 one 0.544 um wide every 10.88 um (section 10.5). The clock wires take
 the tracks between them, about 35 free M6 tracks in each 2.7 um and 161 free
 M7 tracks in each 10.88 um. The H-tree branches in the east pass south and
 north of the history RAMs, clear of the RAM crossings on M6, and the
-level 1 branch ends at x = 212.8 um, west of them. Global routing holds
+level 1 branch ends at x = 202.4 um, west of them. Global routing holds
 every clock net that drives no register to M6 and M7, the tap nets and the
 local root nets included, and the leaf nets route on M2 to M7 with
 the signals.
@@ -966,7 +992,7 @@ Skew within each domain              80 ps         45 ps (clk_h 75)  44.6 / 46.3
 Insertion delay, clk_f               350 ps        330 ps            335.8 ps
 Insertion delay, clk_h and clk_q     420 ps        360 ps            353.0 / 309.1 ps
 Mean latency, clk_h against clk_f    within 40 ps  +10 ps            +16.5 ps
-Mean latency, clk_q against clk_f    within 40 ps  -5 ps             -16.0 ps
+Mean latency, clk_q against clk_f    within 40 ps  -15 ps            -16.0 ps
 ===================================  ============  ================  ======================
 
 The remaining budgets are listed below.
