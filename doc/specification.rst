@@ -742,12 +742,13 @@ register comes to 340 ps. In run V04 the same stage took 52.8 ps, with 105 ps
 of slew at the level-2 inputs, and the latest clk_h register (a sample
 register of engine 4 in group 5) came to 349.9 ps. A RAM clock pin is two
 cells below its tap and not three, and below the farthest tap it comes to
-291 ps at SS and 194 ps at FF. In run V04 the clk_f RAM pins come to 274.2 to
-279.3 ps and the earliest clk_f register to 280.5 ps, so the RAM pins set
-clk_f's earliest sink and add 6.3 ps to its skew. They get no extra cell,
-because one would take about 25 ps from the hold slack at every RAM input. The
-history RAM pins lie 18 um and 23 um from the east, north tap point and are
-not the latest sinks.
+291 ps at SS and 194 ps at FF. RAM pin figures are estimates, because the
+pin's load comes from the RAM's typical-only view. In run V04 the clk_f RAM
+pins come to 274.2 to 279.3 ps and the earliest clk_f register to 280.5 ps, so
+the RAM pins set clk_f's earliest sink and add 6.3 ps to its skew. They get no
+extra cell, because one would take about 25 ps from the hold slack at every
+RAM input. The history RAM pins lie 18 um and 23 um from the east, north tap
+point and are not the latest sinks.
 
 The script also times, in each domain, a register of the mean group (a gate in
 the middle of its tap buffer's span, 3 leaves over 20 um) and the nearest
