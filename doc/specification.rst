@@ -1247,7 +1247,9 @@ becomes 3. Every unit has its own reset register for each clock domain it uses,
 clocked in that domain and fed from the sequencer, so every unit reset register
 changes at the following clk_q-aligned edge (ph 0), and all domain resets
 assert and release at the same edge. The logic behind them is reset at its own
-next clock edge. The registers behind pcs_valid, cfg_in_ready and cfg_out_valid
+next clock edge. The unit reset registers carry the keep attribute, because
+synthesis would otherwise merge the identical copies of one domain into a
+single register far from most of its loads. The registers behind pcs_valid, cfg_in_ready and cfg_out_valid
 also take the sequencer's request as a synchronous reset, so they go low at
 edge A itself. Without that, cfg_in_ready could still be high at edge A+4, at
 which the decoder is reset, and a word would be accepted and lost. There are no

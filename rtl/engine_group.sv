@@ -46,6 +46,10 @@ module engine_group #(
   logic cfg_reset;
   logic dp_reset;
 
+  // Each unit registers the reset requests itself, beside its own loads.
+  // Keep stops synthesis from merging the units' identical copies into one
+  // register far from most of them, and keeps every RTL register by name.
+  (* keep *)
   always_ff @(posedge clk_h) begin
     cfg_reset <= cfg_reset_req;
     dp_reset  <= dp_reset_req;
@@ -229,6 +233,9 @@ module engine_group #(
   logic [192:0] set_0;
   logic [192:0] set_1;
 
+  // Keep holds one copy of the toggle register in each group, as for the
+  // reset registers above.
+  (* keep *)
   always_ff @(posedge clk_h)
     toggle_seen <= set_toggle;
 

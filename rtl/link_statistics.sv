@@ -21,6 +21,10 @@ module link_statistics (
   logic cfg_reset;
   logic dp_reset;
 
+  // Each unit registers the reset requests itself, beside its own loads.
+  // Keep stops synthesis from merging the units' identical copies into one
+  // register far from most of them, and keeps every RTL register by name.
+  (* keep *)
   always_ff @(posedge clk_f) begin
     cfg_reset <= cfg_reset_req;
     dp_reset  <= dp_reset_req;
@@ -28,8 +32,7 @@ module link_statistics (
 
   // The phase is registered here from the clock root's next phase, so that
   // the wide quarter select starts from a register beside this unit. Keep
-  // stops synthesis from merging it with the root's identical register,
-  // which left 130 registers of this unit without their RTL fan-in.
+  // stops synthesis from merging it with the root's identical register.
   logic [1:0] phase;
 
   (* keep *)
@@ -130,7 +133,7 @@ module link_statistics (
 
   // A run continues across quarters and words, and is broken by an invalid
   // word and by a reset.
-  logic [4:0] increment [COUNTERS];
+  logic [COUNTERS-1:0][4:0] increment;
   logic       increment_valid;
   logic       increment_mark;
 
@@ -165,12 +168,15 @@ module link_statistics (
   // a 32-bit add with saturation does not fit in one clk_f cycle at SS. At
   // the marked quarter the counters are copied to the snapshot, pending carry
   // included, and restart from that quarter's counts.
-  logic        counter_clock;
-  logic [15:0] lower [COUNTERS];
-  logic [15:0] upper [COUNTERS];
-  logic        carry [COUNTERS];
-  logic        full  [COUNTERS];
-  logic        carry_pending;
+  // The counter registers are packed arrays. Synthesis treats an unpacked
+  // array written in a loop as a memory, widens it and renames its bits,
+  // which leaves them without a partner in the comparison with the RTL.
+  logic                      counter_clock;
+  logic [COUNTERS-1:0][15:0] lower;
+  logic [COUNTERS-1:0][15:0] upper;
+  logic [COUNTERS-1:0]       carry;
+  logic [COUNTERS-1:0]       full;
+  logic                      carry_pending;
 
   always_comb begin
     carry_pending = 1'b0;

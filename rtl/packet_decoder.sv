@@ -61,6 +61,10 @@ module packet_decoder #(
 
   logic reset;
 
+  // Each unit registers the reset requests itself, beside its own loads.
+  // Keep stops synthesis from merging the units' identical copies into one
+  // register far from most of them, and keeps every RTL register by name.
+  (* keep *)
   always_ff @(posedge clk_q)
     reset <= cfg_reset_req;
 

@@ -22,6 +22,10 @@ module reorder_buffer #(
 
   logic reset;
 
+  // Each unit registers the reset requests itself, beside its own loads.
+  // Keep stops synthesis from merging the units' identical copies into one
+  // register far from most of them, and keeps every RTL register by name.
+  (* keep *)
   always_ff @(posedge clk_f)
     reset <= dp_reset_req;
 

@@ -26,6 +26,10 @@ module sample_writer #(
 
   logic reset;
 
+  // Each unit registers the reset requests itself, beside its own loads.
+  // Keep stops synthesis from merging the units' identical copies into one
+  // register far from most of them, and keeps every RTL register by name.
+  (* keep *)
   always_ff @(posedge clk_f)
     reset <= dp_reset_req;
 
@@ -39,7 +43,7 @@ module sample_writer #(
   logic [174:0] newest_word;
   logic         newest_valid;
   logic [174:0] older_word [1:6];
-  logic [9:1]   older_valid;
+  logic [10:1]  older_valid;
 
   always_ff @(posedge clk_f)
     if (reset) begin
@@ -54,7 +58,7 @@ module sample_writer #(
     older_word[1] <= newest_word;
     for (int k = 2; k <= 6; k++)
       older_word[k] <= older_word[k-1];
-    older_valid <= {older_valid[8:1], newest_valid};
+    older_valid <= {older_valid[9:1], newest_valid};
   end
 
   // Sample m of the line is sample m mod 25 of the word 6 - m div 25 words
@@ -196,9 +200,9 @@ module sample_writer #(
       else
         flag_en[g] <= open_c && block_advance && engine_c[2:0] == 3'(g);
 
-  always_ff @(posedge clk_f) begin
+  always_ff @(posedge clk_f)
     flag_slot <= slot_index_c;
-    flag_bits <= {older_valid[6], older_valid[7], older_valid[8], older_valid[9]};
-  end
+
+  assign flag_bits = {older_valid[7], older_valid[8], older_valid[9], older_valid[10]};
 
 endmodule

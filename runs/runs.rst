@@ -57,4 +57,8 @@ G07  0684a43     grt, stopped    clock pin slew 66.0 ps at TT    -         -    
 G08  2a07a92     grt, stopped    clock pin slew 84.6 ps at SS    -         -          0         -               -                 v04_resized_die.rst
 E02  4c9ed76     ECO, stopped    +48.2 (SS, before)              0         +2.2 FF    0 incr.   stopped, 30 %   22 cells added    v04_resized_die.rst
 V04  86e53aa     sign-off        +48.2 (SS, all clocks)          0         -3.8 FF    0         6 (deck)        128,172 cells     v04_resized_die.rst
+T02  de96714     RTL comparison  on V04's stages, see record     -         -          -         -               -                 t02_rtl_comparison.rst
+T03  none        RTL comparison  floorplan, passes               -         -          -         -               -                 t02_rtl_comparison.rst
+T04  none        RTL comparison  scan stage, 325 registers       -         -          -         -               -                 t02_rtl_comparison.rst
+T05  COMMIT      RTL comparison  scan stage, passes              -         -          -         -               -                 t02_rtl_comparison.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
