@@ -60,5 +60,5 @@ V04  86e53aa     sign-off        +48.2 (SS, all clocks)          0         -3.8 
 T02  de96714     RTL comparison  on V04's stages, see record     -         -          -         -               -                 t02_rtl_comparison.rst
 T03  none        RTL comparison  floorplan, passes               -         -          -         -               -                 t02_rtl_comparison.rst
 T04  none        RTL comparison  scan stage, 325 registers       -         -          -         -               -                 t02_rtl_comparison.rst
-T05  COMMIT      RTL comparison  scan stage, passes              -         -          -         -               -                 t02_rtl_comparison.rst
+T05  c11443d     RTL comparison  scan stage, passes              -         -          -         -               -                 t02_rtl_comparison.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
