@@ -614,10 +614,14 @@ proc clusters {points size} {
                  [clusters [lrange $sorted $half end] $size]]
 }
 
+# The last level is one buffer at the centre of the level below it. Without
+# it, the port buffer drove the four top buffers in a star across the die,
+# and the far one read 389.7 ps of slew at SS (run V05, scan_enable_2_2/A).
 set enable_levels {
   {32 BUFx4_ASAP7_75t_L}
   {16 BUFx8_ASAP7_75t_L}
   {16 BUFx12f_ASAP7_75t_L}
+  {16 BUFx16f_ASAP7_75t_L}
 }
 set loads {}
 foreach iterm [$scan_enable getITerms] {
@@ -629,7 +633,7 @@ set enable_cells 0
 set level 0
 foreach entry $enable_levels {
   lassign $entry size master_name
-  if {[llength $loads] <= $size} {
+  if {[llength $loads] <= 1} {
     break
   }
   set master [[ord::get_db] findMaster $master_name]
