@@ -61,4 +61,5 @@ T02  de96714     RTL comparison  on V04's stages, see record     -         -    
 T03  none        RTL comparison  floorplan, passes               -         -          -         -               -                 t02_rtl_comparison.rst
 T04  none        RTL comparison  scan stage, 325 registers       -         -          -         -               -                 t02_rtl_comparison.rst
 T05  c11443d     RTL comparison  scan stage, passes              -         -          -         -               -                 t02_rtl_comparison.rst
+V05  b8afefe     sign-off        +47.0 (SS, all clocks)          0         +2.0 FF    0         0 (deck)        128,498 cells     v05_eco_signoff.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

@@ -13,55 +13,56 @@ sample RAMs and 2 history RAMs. One test mux and three root clock gates of
 one cell make clk_f, clk_h and clk_q, and each domain is distributed by a
 designed trunk, H-tree, taps and one level of gate-level cells.
 
-![Routed floorplan of run V04, cells coloured by unit, wiring and supply mesh left out](runs/v04_layout.png)
+![Routed floorplan of run V05, cells coloured by unit, wiring and supply mesh left out](runs/v05_layout.png)
 
-The clock distribution of run V04 (trunks, H-tree, taps and gate-level
-cells of the three domains) is pictured in `runs/v04_clock_tree.png`. The specification is
+The clock distribution of run V05 (trunks, H-tree, taps and gate-level
+cells of the three domains) is pictured in `runs/v05_clock_tree.png`. The specification is
 `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 the review table in `doc/design_review.rst` and the integration notes in
 `doc/integration.rst`.
 
 ## Targets and results
 
-The block is not signed off. Run V04 ended in SIGNOFF FAIL with 23 checks
-passed: drc failed on six M7.W.3 markers of the kit's deck on the clock
-trunk's double-width M7, record on V03's recorded figures, and three checks
-were open: hold at FF (-3.8 ps on 6 scan-input endpoints), one scan input
-port without a buffer, and the RTL comparison (4,877 registers, worse than
-V03's 130 after the statistics unit's phase register was kept apart). The
-fixes of the trunk rule and the scan input buffers are written and not yet
-routed. Each miss stands in `signoff/pending`. The own checks passed 7 of
-7: the scan flush and the four-state simulation of the final netlist, the
-SLVT share, the utilization (54.29 %), the keep-out, the clock report and the
-crossing report.
+The block is not signed off. Run V05, the first `make signoff` with the ECO
+stage, ended in SIGNOFF FAIL with 24 checks passed. slack and drc passed every
+item and failed only because their pending rows were still listed: hold is
++2.0 ps at FF after the ECO stage and the kit's deck found no marker. Two
+checks were open: the RTL comparison (4,877 registers, V04's RTL) and slew on
+two pins of the scan enable tree (389.7 ps against 320 ps). Both are fixed on
+main and not yet routed: the RTL gives synthesis no identical registers to
+merge, and the comparison then passes on the stitched scan database (runs T02
+to T05, commit c11443d), and the enable tree has one buffer at the centre of
+its top level (commit f3f198c). `signoff/pending` is empty. The own checks
+passed 7 of 7: the scan flush and the four-state simulation of the final
+netlist, the SLVT share, the utilization (54.35 %), the keep-out, the clock
+report and the crossing report.
 
-The figures below come from run V04, a `make signoff THREADS=11` in a clean
-clone of main (record `runs/v04_resized_die.rst`): the stages up to scan at
-de96714, the tree stage and every later stage at 86e53aa, whose inputs for
-the earlier stages are the same. V04 ran without the ECO stage, which main
-now runs ahead of the finish stage (see Closed and open). Figures that rest
+The figures below come from run V05, a `make signoff THREADS=11
+SIGNOFF_ARGS=--record` in a clean clone of main at b8afefe, every stage in one
+pass (record `runs/v05_eco_signoff.rst`). Run V06, the same at e2e26a7 with
+both fixes, had reached global route when this was written. Figures that rest
 on the RAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput | 25 symbols per clk_f | 25.0 (bench figure `symbols_per_clk_f`) | V04 |
-| Bench | every run passes | 15 of 15 bench items on the RTL, 22 of 22 on the netlists | V04 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (1 set aside), 19 of 20; the four survivors have tests or proofs of their own (`runs/b05_mutant_tests.rst`) | V04, B05 |
-| Coverage | 90 % lines and branches | 98.3 % lines, 98.5 % branches | V04 |
-| RTL against the final netlist | equal | 4,877 of 25,255 registers differ (open) | V04 |
-| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain of the final netlist | V04 |
-| Cells | about 117,000 at synthesis (first estimate 50,000) | 117,754 at synthesis; 128,172 placed and routed | V04 |
-| Setup | 0 or better at SS with 5 % OCV, both modes | +48.2 ps worst | V04 |
-| Hold | 0 or better at SS, TT and FF, both modes | +0.9 / +6.5 / -3.8 ps at SS / TT / FF; 6 endpoints (func) and 5 (shift) miss at FF, scan hops in group 2 | V04 |
-| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | routed, extracted: skew 45.5 / 59.8 / 29.6 ps, insertion 319.7 / 349.9 / 298.3 ps, means +19.2 / -20.1 ps at SS; FF and clk_q_out in `doc/clock_figures.rst` | V04 |
-| Crossings | every path between clk_f, clk_h and clk_q timed | every pair timed at its single-cycle relation, no exception between the clocks (crossing report, `doc/clock_figures.rst`) | V04 |
-| Outline | 3:2 at 54 % (53.5 % to 54.5 %) of the core less the keep-out, die at most 54,520 um2 | 271.35 x 180.90 um die (49,087 um2), 54.29 % routed | V04 |
-| Routing | no DRC marker, no antenna violation | router 0, antennas 0; kit deck 6 M7.W.3 markers | V04 |
-| Electrical | Liberty's slew and capacitance limits, a buffer at each port | slew and capacitance pass, clock pin slew 45.4 ps at TT; scan_in[11] has no port buffer | V04 |
-| Static IR drop | 3 % per rail | 2.60 % (estimate, RAM power from the specification) | V04 |
-| Power | - | 113.9 mW at TT on the workload (estimate) | V04 |
-| SLVT share | 28 % or less | 1.43 % of cells | V04 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: drc, record; open: rtl, slack, electrical | V04 |
+| Throughput | 25 symbols per clk_f | 25.0 (bench figure `symbols_per_clk_f`) | V05 |
+| Bench | every run passes | 15 of 15 bench items on the RTL, 22 of 22 on the netlists | V05 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (1 set aside), 19 of 20; the four survivors have tests or proofs of their own (`runs/b05_mutant_tests.rst`) | V05, B05 |
+| Coverage | 90 % lines and branches | 98.3 % lines, 98.5 % branches | V05 |
+| RTL against the final netlist | equal | 4,877 of 25,255 registers differ on V04's RTL (V05); passes on the stitched scan database with the RTL of c11443d (T05), not routed | V05, T05 |
+| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain of the final netlist | V05 |
+| Cells | about 117,000 at synthesis (first estimate 50,000) | 117,754 at synthesis; 128,498 placed and routed | V05 |
+| Setup | 0 or better at SS with 5 % OCV, both modes | +47.0 ps worst | V05 |
+| Hold | 0 or better at SS, TT and FF, both modes | +14.9 / +8.7 / +2.0 ps at SS / TT / FF (func); the ECO stage added 16 cells | V05 |
+| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | routed, extracted: skew 46.2 / 60.4 / 28.7 ps, insertion 322.2 / 346.1 / 297.5 ps, means +18.6 / -20.2 ps at SS; FF and clk_q_out in `doc/clock_figures.rst` | V05 |
+| Crossings | every path between clk_f, clk_h and clk_q timed | every pair timed at its single-cycle relation, no exception between the clocks (crossing report, `doc/clock_figures.rst`) | V05 |
+| Outline | 3:2 at 54 % (53.5 % to 54.5 %) of the core less the keep-out, die at most 54,520 um2 | 271.35 x 180.90 um die (49,087 um2), 54.35 % routed | V05 |
+| Routing | no DRC marker, no antenna violation | router 0; kit deck 0 markers beyond the rules that stock blocks break; the kit has no antenna rules | V05 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at each port | capacitance and port buffers pass; slew 389.7 ps at scan_enable_2_2/A and 331.8 ps at scan_enable_2_3/A (fixed in f3f198c, not routed); clock slew 50.2 ps | V05 |
+| Static IR drop | 3 % per rail | 2.60 % VDD, 2.37 % VSS (estimate, RAM power from the specification) | V05 |
+| Power | - | 113.9 mW at TT on the workload (estimate) | V05 |
+| SLVT share | 28 % or less | 1.42 % of cells | V05 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: drc, slack (pending rows only); open: rtl, electrical | V05 |
 
 ## Hand-off views
 
@@ -96,31 +97,31 @@ misses are gone), functional hold at FF is repaired on the global route, the
 kit's clock slew limit is judged at TT after global route, and each tap
 buffer stands at the centre of its group of gate-level cells. The mutant
 survivors have tests or proofs and the random-start checks are in the
-testbench, with the synthesized netlist unchanged (run B05).
+testbench (run B05). Since V04, shown in V05: the ECO stage repairs hold,
+setup and slew on the routed design in one session per mode and corner and
+routes again (16 cells, 0 router violations, hold +2.0 ps at FF), the clock
+trunk rule keeps the minimum width (the deck's M7.W.3 markers are gone), and
+each scan input pin drives a buffer beside it. The clock latency budget of
+the specification's section 8.2.3 is derived again for the current die by
+`scripts/latency_budget.tcl` and compared with V04's routed paths.
 
-Open, each in `signoff/pending` where sign-off judges it:
+Open:
 
-* Hold at FF, -3.8 ps on scan hops. The ECO stage (`make eco`, now ahead
-  of `make finish` on main) repairs hold, setup and slew on the routed
-  design, lists every change, and routes again in a new session after
-  DRT-1231. On V04's routed design its four repair sessions added 22 cells,
-  and its route session was stopped by hand at 30 % of its first pass for
-  memory beside V04's sign-off (run E02). No full `make signoff` has run
-  with the ECO stage.
-* scan_in[11] reaches its chain's first flip-flop with no port buffer; the
-  scan stage now places a buffer beside every scan input pin (not routed).
-* The RTL comparison: 4,877 registers differ, from the group flag registers
-  and the statistics unit, after 1644bb4.
-* Six M7.W.3 markers: the clock trunk rule doubled the M7 width, which the
-  deck forbids as an even multiple of the minimum; the rule now keeps the
-  minimum width (not routed).
-* The tables of the two reports are V04's (`doc/clock_figures.rst`,
-  written by `scripts/release_tables.py`); a release run is to write them
-  again.
-* The tree's clk_f insertion margin is 13 ps at the tree stage; the review's
-  findings L1 and L4 are open in `doc/design_review.rst`. The specification's
-  latency budget of section 8.2 was derived on V03's die.
-* Release 1.0 has not been made. `runs/signoff.csv` holds V03's figures.
+* The RTL comparison. On V04's RTL, 4,877 registers differ once the chains
+  are stitched, because synthesis merged identical registers (unit resets,
+  group toggles, three flag bits) and widened the statistics counters as a
+  memory. With the RTL of c11443d the comparison passes on the stitched scan
+  database (T05). Not yet routed.
+* Slew on the scan enable tree's top level in V05 (389.7 ps at
+  scan_enable_2_2/A). The scan stage now places one buffer at the centre of
+  the four top buffers (f3f198c). Not yet routed. The ECO's repair_design did
+  not take these two pins, because its estimate of the net is not the routed
+  wire.
+* Run V06 (`make signoff` at e2e26a7, both fixes) was at global route when
+  this was written, and its figures are not in this README.
+* The review's findings L1 and L4 are open in `doc/design_review.rst`.
+* Release 1.0 has not been made. `runs/signoff.csv` holds V05's figures and
+  `doc/clock_figures.rst` V05's tables.
 
 ## Tools
 
