@@ -40,7 +40,8 @@ report and the crossing report.
 The figures below come from run V05, a `make signoff THREADS=11
 SIGNOFF_ARGS=--record` in a clean clone of main at b8afefe, every stage in one
 pass (record `runs/v05_eco_signoff.rst`). Run V06, the same at e2e26a7 with
-both fixes, had reached global route when this was written. Figures that rest
+both fixes, was still writing the views when the session ended, and gave no
+sign-off figures. Figures that rest
 on the RAMs' typical-only timing views are estimates.
 
 | Target | Specification | Result | Run |
@@ -117,8 +118,8 @@ Open:
   the four top buffers (f3f198c). Not yet routed. The ECO's repair_design did
   not take these two pins, because its estimate of the net is not the routed
   wire.
-* Run V06 (`make signoff` at e2e26a7, both fixes) was at global route when
-  this was written, and its figures are not in this README.
+* Run V06 (`make signoff` at e2e26a7, both fixes) did not finish (it was
+  writing the views when the session ended), so its figures are not here.
 * The review's findings L1 and L4 are open in `doc/design_review.rst`.
 * Release 1.0 has not been made. `runs/signoff.csv` holds V05's figures and
   `doc/clock_figures.rst` V05's tables.
