@@ -197,20 +197,23 @@ routed runs.
 ===  ========================================  ========  ========================================  ==============================
 ID   Failing case                              Severity  Fix, or reason for none                   Covered by
 ===  ========================================  ========  ========================================  ==============================
-L1   The rules allow a gate-level cell 81.5    serious   Open. Planned: the 64-sink and 40 um      clock report at the tree stage
-     um from its tap and a functional gate's             bound for functional gates too (cloned    (C12 and V03: clk_f 335.8 and
-     local root net of 78 um with 7 to 14                clock gates), at most six leaves a        332.1 ps at SS)
-     leaves, which puts the latest clk_f                 local root, tap sectors within 60 um.
-     register at 344 to 357 ps at SS.
+L1   The rules allow a gate-level cell 81.5    serious   Not fixed in the rules. The routed        clock report at the tree stage
+     um from its tap and a functional gate's             trees stay inside the limit: clk_f        and on the routed design (V05:
+     local root net of 78 um with 7 to 14                insertion 322.2 ps (V05) and 321.2 ps     322.2 ps, V06: 321.2 ps at SS)
+     leaves, which puts the latest clk_f                 (V06) at SS, and the tree stage stops
+     register at 344 to 357 ps at SS.                    on a tree that misses it. The bound for
+                                                         functional gates was not added.
 L2   Insertion is counted without OCV, and     serious   None. The customer's insertion limits     Specification, section 8.5
      C12's 335.8 ps is 352.6 ps with a 5 %               are judged on the late arrival without
      late derate.                                        derates, as the clock report states.
 L3   Section 8.2.2 says both that tap nets     minor     The text now says that every clock net    clock report at the tree stage
      take M6's RC and that nets driving gate-            is estimated at M6's RC, leaves
      level cells take the signal RC.                     included, as the stage does.
-L4   One tap drive size moves a mean by only   minor     Open. Planned: make the divided domains   clock report means (C12: +16.5
-     2 to 5 ps, so one step cannot pull a                early by design, so that matching only    / -16.0 ps at SS)
-     late divided domain 26 to 40 ps back.               adds delay to the early domain.
+L4   One tap drive size moves a mean by only   minor     Not fixed: the divided domains were not   clock report means on the
+     2 to 5 ps, so one step cannot pull a                made early by design. The routed means    routed design (V05: +18.6 /
+     late divided domain 26 to 40 ps back.               stay within 40 ps without a second step   -20.2 ps, V06: +21.7 / -12.2
+                                                         (V05, V06), and the clock report fails    ps at SS)
+                                                         on a miss.
 L5   RAM clock pins arrive up to 44.6 ps       minor     Open: the row is to subtract the          sign-off hold and setup at the
      before the latest clk_f register, so the            measured difference.                      RAM inputs (estimates)
      register-to-RAM budget is 813 ps, not

@@ -25,15 +25,15 @@ because both resets are synchronized to it and the reset sequence counts its
 edges.
 
 The latencies that the integrator sees are listed below. Each is from the
-clk_f pin, measured in run V04 on the routed design with extracted
+clk_f pin, measured in run V06 on the routed design with extracted
 parasitics. The RAMs' typical-only views make them estimates.
 
 ===================================  ========  ========  =============================
 Quantity                             SS (ps)   FF (ps)   Source
 ===================================  ========  ========  =============================
-clk_f mean register latency          287.6     194.5     hand-off SDC, run V04
-clk_q mean register latency          269.0     179.1     hand-off SDC, run V04
-clk_q_out at its pin                 347.3     198.3     clock report, run V04
+clk_f mean register latency          286.1     192.5     hand-off SDC, run V06
+clk_q mean register latency          275.0     183.3     hand-off SDC, run V06
+clk_q_out at its pin                 341.5     194.6     clock report, run V06
 ===================================  ========  ========  =============================
 
 clk_q_out leaves the block in the middle of the east edge, and the PCS port
@@ -124,8 +124,9 @@ pins of the abstract). The static IR drop limit of 3 % per rail is shared
 between the block and the chip grid above it, because the two drops add. The
 block's own drop below its M9 pins is checked by the sign-off with 4 mW for
 each history RAM and 2.5 mW for each sample RAM (28 mW for the ten macros).
-In run V04 the block's own drop was 2.60 % of the supply, so the chip grid
-must hold its own drop at the M9 pins to 0.40 % of the supply. The RAMs have
+In run V06 the block's own drop was 2.21 % of the supply on VDD and 2.49 %
+on VSS, so the chip grid must hold its own drop at the M9 pins to 0.79 % on
+VDD and 0.51 % on VSS. The RAMs have
 typical-only views, so these figures are estimates.
 
 8  Scan
@@ -133,14 +134,15 @@ typical-only views, so these figures are estimates.
 
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. No chain
 crosses a clock domain, so two chains serve clk_f, thirteen clk_h and one
-clk_q. The table below gives their lengths (run P04).
+clk_q. The table below gives their lengths in the final netlist (scan flush
+of run V06).
 
 ========  ======  ================
 Chains    Domain  Flip-flops each
 ========  ======  ================
-1, 15     clk_f   1,803 to 1,804
-0, 2-13   clk_h   1,605 to 1,606
-14        clk_q   803
+1, 15     clk_f   1,805 to 1,806
+0, 2-13   clk_h   1,607 to 1,608
+14        clk_q   796
 ========  ======  ================
 
 Every scan flip-flop has only an inverting output, so each chain returns its
@@ -201,7 +203,7 @@ number, measured at the file's corner, against a clock defined at a port:
 The sign-off constraints take the arrival at one register nearest the mean,
 with that register's own OCV derate, while the hand-off numbers use the mean
 itself. The hand-off SDCs are therefore less pessimistic than the sign-off by
-up to 5 % of the clock latency (about 15 ps at SS in run V04).
+up to 5 % of the clock latency (about 15 ps at SS in run V06).
 
 9.3  Liberty model
 ------------------
@@ -239,24 +241,24 @@ A model arc carries one delay, with no on-chip variation, while the flat
 sign-off derates the clock latency at the reference register and the internal
 path by 5 % each way. The flat slack of a port is therefore lower than the
 model's by up to 10 % of the clock latency and the internal port path
-together. With the clk_q latency of 269 ps at SS (run V04) a tolerance of
-200 ps admits an internal port path of up to 1,730 ps. ``scripts/check_views.tcl``
+together. With the clk_q latency of 275 ps at SS (run V06) a tolerance of
+200 ps admits an internal port path of up to 1,725 ps. ``scripts/check_views.tcl``
 links the model into a top under the hand-off SDC and fails if any port's
 setup or hold slack differs from the flat sign-off slack by more than that
 tolerance, which is kept at every corner. The reset rows are listed and not
 judged, because the flat design bounds the asynchronous resets by a maximum
 delay that ignores clock latency, while the model's arc counts the
-synchronizers' clock latency. The results of run V04 are listed below in ps
+synchronizers' clock latency. The results of run V06 are listed below in ps
 (model less flat, worst port of each interface).
 
 =========  ========  =======  ========  =======
 Interface  Setup SS  Hold SS  Setup FF  Hold FF
 =========  ========  =======  ========  =======
-FFE        +48.8     +49.6    +30.3     +31.1
-Config     +128.0    +32.5    +112.1    +19.7
-PCS        +53.0     +62.5    +30.1     +35.9
-Scan       +129.0    +52.6    +112.4    +34.8
-Reset      +275.0             +189.4
+FFE        +47.3     +48.1    +28.7     +29.5
+Config     +129.9    +30.5    +113.5    +20.0
+PCS        +51.2     +61.4    +29.0     +35.2
+Scan       +129.8    +52.0    +112.8    +33.0
+Reset      +266.4             +179.6
 =========  ========  =======  ========  =======
 
 The model is optimistic by these amounts, so a top timed with it should keep
@@ -269,4 +271,4 @@ are estimates.
 
 The FFE and PCS pin orders, with the sample or symbol and field of every bit
 and its position along the edge, are given in the Farnham-DFE FFE Pin Order
-and Farnham-DFE PCS Pin Order (run V04).
+and Farnham-DFE PCS Pin Order (run V06).
