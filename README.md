@@ -21,21 +21,28 @@ cells of the three domains) is pictured in `runs/v06_clock_tree.png`. The specif
 the review table in `doc/design_review.rst` and the integration notes in
 `doc/integration.rst`.
 
+## Release 1.0
+
+Release 1.0 is commit 92cf0a6, tagged `v1.0`, and it is signed off: run V07,
+`make signoff THREADS=11 SIGNOFF_ARGS=--release` at that commit, ended in
+SIGNOFF PASS with the release bars (29 checks passed, none failed or open;
+frozen, antenna, rebuilt, levels and faults had nothing to judge), and the
+own checks passed 7 of 7: the scan flush and the four-state simulation of the
+final netlist, the SLVT share, the utilization (54.16 %), the keep-out, the
+clock report and the crossing report (record `runs/v07_release.rst`).
+
 ## Targets and results
 
-Run V06 ended in SIGNOFF PASS: 28 checks passed, none failed, and six had
-nothing to judge (frozen, antenna, rebuilt, levels, faults, record). The own
-checks passed 7 of 7: the scan flush and the four-state simulation of the
-final netlist, the SLVT share, the utilization (54.16 %), the keep-out, the
-clock report and the crossing report. Release 1.0 has not been made yet: its
-`signoff run --release` at one commit is still to be run.
-
-The figures below come from run V06, a `make signoff THREADS=11
+V07 judged the databases and views of run V06, a `make signoff THREADS=11
 SIGNOFF_ARGS=--record` in a clean clone of main at e2e26a7 (record
-`runs/v06_signoff.rst`). The run stopped once, while the views were
-written, and the same command in the same clone resumed at the views; the
-stages before them were built once. Figures that rest on the RAMs'
-typical-only timing views are estimates.
+`runs/v06_signoff.rst`), which ended in SIGNOFF PASS with 28 checks passed.
+92cf0a6 differs from e2e26a7 only in documents, run records, pictures,
+`runs/signoff.csv` and a script that no stage reads, so every stage was up
+to date at 92cf0a6, and V07's figures equal V06's. V06 stopped once, while
+the views were written, and the same command in the same clone resumed at
+the views; the stages before them were built once. The figures below are
+V06's and V07's. Figures that rest on the RAMs' typical-only timing views
+are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -56,12 +63,14 @@ typical-only timing views are estimates.
 | Static IR drop | 3 % per rail | 2.21 % VDD, 2.49 % VSS (estimate, RAM power from the specification) | V06 |
 | Power | - | 114.1 mW at TT on the workload (estimate) | V06 |
 | SLVT share | 28 % or less | 1.42 % of cells | V06 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 passed | V06 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS with the release bars, 29 passed (V07); 28 passed (V06) | V06, V07 |
 
 ## Hand-off views
 
 `make views` builds these from the final routed database into
-`build/flow/farnham_dfe/`. The integration notes say how to use each.
+`build/flow/farnham_dfe/`. The integration notes say how to use each. The
+views of release 1.0 are those of run V06, which `make views` at `v1.0`
+builds again.
 
 | View | Path |
 |---|---|
@@ -89,11 +98,11 @@ integration notes. Since V05, shown in V06: the RTL gives synthesis no
 identical registers to merge, so the RTL comparison passes on the routed
 design (commit c11443d, runs T02 to T05), and the scan enable tree has one
 buffer at the centre of its top level, so its slew misses are gone (commit
-f3f198c). `signoff/pending` is empty.
+f3f198c). `signoff/pending` is empty. Release 1.0 (92cf0a6, `v1.0`) passed
+the release run V07.
 
 Open:
 
-* Release 1.0: the `signoff run --release` at one commit has not been run.
 * The review's findings L1 and L4 stand without the fixes planned for them
   (the routed trees of V05 and V06 meet the limits that they put at risk),
   and L5 is open, in `doc/design_review.rst`.
