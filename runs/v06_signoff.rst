@@ -124,7 +124,23 @@ SLVT share                 1.42 %            1.42 %
 =========================  ================  ================
 
 Setup at SS fell from +47.0 to +9.1 ps on a path to a history RAM's write
-data. The path was not analysed further in this run; it meets the limit.
+data. The path was read in sign-off's setup report at SS after the run
+(``timing/func/SS/setup.rpt``); V05's path was not read again. The
+launching register, u_reorder_buffer.write_group[0]_reg, is clocked at
+313.2 ps from the clk_f pin (late, derated) and the capturing RAM's clock
+pin at 248.8 ps (early, derated), through its own level under the tap
+(clk_f_ram_0). With 27.1 ps of reconvergence credit for the common path up
+to clk_f_centre_east, the RAM's clock is 37.3 ps early against this
+register, within the 40 ps that the specification's register-to-RAM budget
+takes off. The data path takes 816.8 ps of that 818 ps budget: the group
+select fans out through four buffer and inverter levels (10, 9, 10 and 10
+loads; 447 ps from the register's clock pin to the last of them,
+clock-to-output included) to the write data multiplexer, and an AO21x2
+there drives a 29 fF net (150 ps slew) towards the RAM. The slack of
++9.1 ps is what the path leaves of the budget (1.2 ps), of the clock's
+40 ps (2.7 ps) and of the budget's 55 ps of RAM setup, against the RAM's
+50 ps (typical view, derated), with rounding. The path is long by its
+select fanout and wire, not by the clock.
 
 The routed cells by the step that made them (``scripts/cell_split.tcl`` on
 ``final.odb``) are listed below. The script did not know the scan stage's

@@ -106,8 +106,13 @@ Open:
 * The review's findings L1 and L4 stand without the fixes planned for them
   (the routed trees of V05 and V06 meet the limits that they put at risk),
   and L5 is open, in `doc/design_review.rst`.
-* Setup at SS fell from +47.0 ps (V05) to +9.1 ps (V06) on a path to a
-  history RAM input; the cause was not analysed.
+* Setup at SS is +9.1 ps (V06; V05 +47.0 ps) on a path from the reorder
+  buffer's group select to a history RAM's write data. The data path takes
+  816.8 ps of the specification's 818 ps register-to-RAM budget, mostly in
+  the select's fanout and a 29 fF net; the RAM's clock is 37.3 ps early
+  against the register, within the budget's 40 ps (record of V06). It meets
+  the limit on the RAM's typical-only view, so it is an estimate with
+  little margin.
 * The flow's own route and final timing summaries print a wrong count of
   failing hold endpoints beside a positive worst slack (record of V06).
 * The kit's deck ran on 107 of the die's 532 windows, as sign-off draws
