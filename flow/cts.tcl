@@ -286,14 +286,17 @@ step_done taps
 # ----------------------------------------------------------------------------
 # H-tree and trunks
 # ----------------------------------------------------------------------------
-# Level 1 is one buffer for each side at the core centre, driving 70.2 um
-# east or west. Level 2 stands at the end of level 1, one buffer for every
-# branch_limit tap buffers of one tap, driving 46.4 um north or south and
-# then 35.1 um east or west. One level-1 buffer for both sides drove eight
-# level-2 buffers in 44 ps, and a level-2 buffer with eight tap buffers took
-# 45 to 51 ps (run C11). A branch that leads to no kept tap is left out. The
-# trunk runs from the root gate east along the root's row and then north to
-# the core centre, cut into equal steps of at most trunk_step.
+# Level 1 is one buffer for each side at the core centre, driving a quarter
+# of the core width east or west. Level 2 stands at the end of level 1, one
+# buffer for every branch_limit tap buffers of one tap, driving a quarter of
+# the core height north or south and then an eighth of its width east or
+# west to the tap. On the die of run V05 these were 66.8, 44.1 and 33.4 um
+# (the specification, section 8.2.3). On an earlier, larger die, one level-1
+# buffer for both sides drove eight level-2 buffers in 44 ps, and a level-2
+# buffer with eight tap buffers took 45 to 51 ps (run C11). A branch that
+# leads to no kept tap is left out. The trunk runs from the root gate east
+# along the root's row and then north to the core centre, cut into equal
+# steps of at most trunk_step.
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
