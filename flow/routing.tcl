@@ -80,12 +80,20 @@ proc save_congestion_image {file} {
 # Timing and size
 # ----------------------------------------------------------------------------
 # Worst and total negative setup slack of each clock at SS, and the worst
-# hold slack at each corner loaded.
+# hold slack at each corner loaded. With several corners in one session the
+# timer mixes their latencies on the generated clocks (clk_h, clk_q and
+# clk_q_out take the slow corner's latency at the fast one), so those
+# figures are not sign-off's: on V06's final database the fast corner read
+# -131.3 ps at a PCS port and -36.3 ps from clk_q to clk_h, where sign-off,
+# one corner a session, read +2.3 ps. The ECO stage times one corner a session.
 proc timing_summary {title {corners {}}} {
   if {$corners eq ""} {
     set corners [sta::scenes]
   }
   note $title
+  if {[llength [sta::scenes]] > 1} {
+    note "  several corners loaded: generated clocks mix their latencies, so these figures are not sign-off's"
+  }
   note [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
   set clock_names {}
   foreach clock [all_clocks] {
@@ -115,7 +123,8 @@ proc timing_summary {title {corners {}}} {
       note [format "  hold %-4s no paths" $corner]
       continue
     }
-    set slack [get_property [lindex $worst 0] slack]
+    # One path comes back for each path group: the worst is the least of them.
+    set slack [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]
     set count [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1]]
     note [format "  hold %-4s worst %8.1f ps, %d failing endpoints" $corner $slack $count]

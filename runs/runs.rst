@@ -64,4 +64,6 @@ T05  c11443d     RTL comparison  scan stage, passes              -         -    
 V05  b8afefe     sign-off        +47.0 (SS, all clocks)          0         +2.0 FF    0         0 (deck)        128,498 cells     v05_eco_signoff.rst
 V06  e2e26a7     sign-off, PASS  +9.1 (SS, all clocks)           0         +2.3 FF    0         0 (deck)        129,622 cells     v06_signoff.rst
 V07  92cf0a6     release, PASS   +9.1 (SS, all clocks)           0         +2.3 FF    0         0 (deck)        129,622 cells     v07_release.rst
+D01  92cf0a6     deck, seed 2    -                               -         -          -         0 (deck)        -                 v07_release.rst
+D02  92cf0a6     deck, seed 3    -                               -         -          -         0 (deck)        -                 v07_release.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

@@ -65,11 +65,20 @@ net's wires and routed again, which passed with 64 nets. After the ECO, on
 its own extraction, setup was +9.1 ps at SS and hold +14.8 ps at SS.
 
 The flow's own timing summaries at route and finish (``7_route.rpt``,
-``8_final.rpt``) print a count of "failing endpoints" for hold beside a
-positive worst slack (for example 2,304 at FF with a worst of +6.5 ps).
-That count is wrong: the ECO stage's extraction found 7 endpoints below
-zero at FF before its repair. The count was not used for any decision and
-is listed as a weakness of the report.
+``8_final.rpt``) print a count of failing hold endpoints beside a positive
+worst slack (for example 2,304 at FF with a worst of +6.5 ps). Read again
+after the run, on V06's final database in a scratch session set up as the
+finish stage's: the summary took the worst of the first path group only;
+taken over every group, it is -11.5 ps at SS and -131.3 ps at FF (127 and
+2,302 endpoints). Those misses are the timer's, not the design's. Both
+stages load SS and FF in one session, and the generated clocks then take
+the slow corner's latency at the fast corner: the worst FF path captures at
+clk_q_out with 358.6 ps of latency (341.5 at SS and 194.6 at FF in the clock
+report), and the next from clk_q to clk_h with 291.7 ps at the capture
+register. Sign-off and the ECO stage time one corner a session and read
++2.3 ps at FF. The summary now takes the worst over every group and says,
+when several corners are loaded, that its figures are not sign-off's
+(after release 1.0). No decision of this run used these figures.
 
 3  Sign-off
 ===========

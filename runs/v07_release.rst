@@ -67,3 +67,11 @@ stage inputs equal 92cf0a6's, was started beside this run to build them
 again; its detailed route was stopped by the kernel's out-of-memory killer
 at 50 % of the first optimization pass, with the sign-off of this run
 using memory at the same time, and it gave no figures.
+
+The deck's sample was drawn twice more after this run, with
+``signoff run signoff/farnham_dfe.toml --only drc --seed 2`` and
+``--seed 3`` (runs D01 and D02, each with its own output folder, on the
+same GDS). Both passed: 0 markers beyond the rules that stock blocks break
+(59,175 and 56,634 stock markers), on 107 windows each. How many of the
+three draws' windows are distinct was not found out, so the deck has seen
+at most 321 of the 532 windows.

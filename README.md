@@ -31,6 +31,14 @@ own checks passed 7 of 7: the scan flush and the four-state simulation of the
 final netlist, the SLVT share, the utilization (54.16 %), the keep-out, the
 clock report and the crossing report (record `runs/v07_release.rst`).
 
+Main after `v1.0` changes documents and records, a comment in
+`flow/cts.tcl`, and the flow's timing summary in `flow/routing.tcl` (the
+worst hold slack over every path group, and a line saying when several
+corners are loaded). They touch only a comment and a report, so they
+should change no cell or wire, but they are inputs of the tree, global
+route, route, ECO and finish stages, and `make` at main builds those stages
+again; that build has not been run.
+
 ## Targets and results
 
 V07 judged the databases and views of run V06, a `make signoff THREADS=11
@@ -113,10 +121,14 @@ Open:
   against the register, within the budget's 40 ps (record of V06). It meets
   the limit on the RAM's typical-only view, so it is an estimate with
   little margin.
-* The flow's own route and final timing summaries print a wrong count of
-  failing hold endpoints beside a positive worst slack (record of V06).
-* The kit's deck ran on 107 of the die's 532 windows, as sign-off draws
-  them; the other windows were not checked.
+* The flow's route and finish stages time SS and FF in one session, where
+  the generated clocks mix the corners' latencies: on V06's final database
+  their summary reads -131.3 ps of hold at FF where sign-off, one corner a
+  session, reads +2.3 ps (record of V06). The summary now says so; those
+  stages still time two corners together.
+* The kit's deck runs on 107 of the die's 532 windows, as sign-off draws
+  them. Two more draws (seeds 2 and 3, runs D01 and D02) passed too, so at
+  most 321 windows have been checked; the rest were not.
 
 ## Tools
 
