@@ -77,8 +77,9 @@ are estimates.
 
 `make views` builds these from the final routed database into
 `build/flow/farnham_dfe/`. The integration notes say how to use each. The
-views of release 1.0 are those of run V06, which `make views` at `v1.0`
-builds again.
+views of release 1.0 are those that run V06 built; `make views THREADS=11`
+at `v1.0` builds them from the committed files, a rebuild that has not been
+repeated outside V06.
 
 | View | Path |
 |---|---|
@@ -126,6 +127,10 @@ Open:
   their summary reads -131.3 ps of hold at FF where sign-off, one corner a
   session, reads +2.3 ps (record of V06). The summary now says so; those
   stages still time two corners together.
+* The clock latency budget of the specification's section 8.2.3 is derived
+  for V05's die (271.35 x 180.90 um). V06's die, sized from the new RTL's
+  synthesis, is 0.3 % wider and taller, and the budget was not derived
+  again for it.
 * The kit's deck runs on 107 of the die's 532 windows, as sign-off draws
   them. Two more draws (seeds 2 and 3, runs D01 and D02) passed too, so at
   most 321 windows have been checked; the rest were not.
