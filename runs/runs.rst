@@ -66,4 +66,5 @@ V06  e2e26a7     sign-off, PASS  +9.1 (SS, all clocks)           0         +2.3 
 V07  92cf0a6     release, PASS   +9.1 (SS, all clocks)           0         +2.3 FF    0         0 (deck)        129,622 cells     v07_release.rst
 D01  92cf0a6     deck, seed 2    -                               -         -          -         0 (deck)        -                 v07_release.rst
 D02  92cf0a6     deck, seed 3    -                               -         -          -         0 (deck)        -                 v07_release.rst
+X01  3ee0718     route, killed   out of memory, no figures       -         -          -         -               -                 v07_release.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

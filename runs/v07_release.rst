@@ -66,7 +66,7 @@ from a clean checkout of 92cf0a6. A second clean clone at 3ee0718, whose
 stage inputs equal 92cf0a6's, was started beside this run to build them
 again; its detailed route was stopped by the kernel's out-of-memory killer
 at 50 % of the first optimization pass, with the sign-off of this run
-using memory at the same time, and it gave no figures.
+using memory at the same time, and it gave no figures (run X01).
 
 The deck's sample was drawn twice more after this run, with
 ``signoff run signoff/farnham_dfe.toml --only drc --seed 2`` and
