@@ -61,22 +61,34 @@ proc setup_table {} {
 # ----------------------------------------------------------------------------
 # Hold slack by corner
 # ----------------------------------------------------------------------------
+# Worst hold slack of one corner (the least of the worst path of each path
+# group), total negative hold slack and the number of failing endpoints, or
+# an empty list when the corner has no hold path.
+proc hold_figures {scene} {
+  set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $worst] == 0} {
+    return {}
+  }
+  set whs [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr count
+  }
+  return [list $whs $total $count]
+}
+
 proc hold_table {} {
   note [format "%-10s %10s %12s %10s" corner "WHS (ps)" "THS (ps)" failing]
   foreach name [sta::scenes] {
-    set worst [find_timing_paths -path_delay min -scenes $name -group_path_count 1]
-    if {[llength $worst] == 0} {
+    set figures [hold_figures $name]
+    if {[llength $figures] == 0} {
       note [format "%-10s %10s" $name "no paths"]
       continue
     }
-    set whs [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]
-    set total 0.0
-    set count 0
-    foreach path [find_timing_paths -path_delay min -scenes $name -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1] {
-      set total [expr {$total + [get_property $path slack]}]
-      incr count
-    }
+    lassign $figures whs total count
     note [format "%-10s %10.1f %12.1f %10d" $name $whs $total $count]
   }
 }

@@ -118,15 +118,12 @@ proc timing_summary {title {corners {}}} {
     note [format "  %-10s %10.1f %12.1f %10d" $clock $wns $total $count]
   }
   foreach corner $corners {
-    set worst [find_timing_paths -path_delay min -scenes $corner -group_path_count 1]
-    if {[llength $worst] == 0} {
+    set figures [hold_figures $corner]
+    if {[llength $figures] == 0} {
       note [format "  hold %-4s no paths" $corner]
       continue
     }
-    # One path comes back for each path group: the worst is the least of them.
-    set slack [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]
-    set count [llength [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
-      -group_path_count 100000 -endpoint_path_count 1]]
+    lassign $figures slack total count
     note [format "  hold %-4s worst %8.1f ps, %d failing endpoints" $corner $slack $count]
   }
 }
