@@ -32,12 +32,13 @@ final netlist, the SLVT share, the utilization (54.16 %), the keep-out, the
 clock report and the crossing report (record `runs/v07_release.rst`).
 
 Main after `v1.0` changes documents and records, a comment in
-`flow/cts.tcl`, and the flow's timing summary in `flow/routing.tcl` (the
-worst hold slack over every path group, and a line saying when several
-corners are loaded). They touch only a comment and a report, so they
-should change no cell or wire, but they are inputs of the tree, global
-route, route, ECO and finish stages, and `make` at main builds those stages
-again; that build has not been run.
+`flow/cts.tcl`, and the flow's hold reports in `flow/report.tcl` and
+`flow/routing.tcl` (one procedure for a corner's hold figures; the routing
+stages' summary now takes the worst over every path group and says when
+several corners are loaded). They touch only a comment and reports, so they
+should change no cell or wire, but they are inputs of every stage from
+placement on, and `make` at main builds those stages again; that build has
+not been run.
 
 ## Targets and results
 
