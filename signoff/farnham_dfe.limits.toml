@@ -75,9 +75,10 @@ load_ff = 10.0
 figure = "bench_symbols_per_clk_f"
 min    = 25.0
 
-# Outline at RTL freeze: the 3:2 die at 54 % utilization of the core less
-# the keep-out, for the cell and macro area of the first routed design
+# Outline: the 3:2 die at 54 % utilization of the core less the keep-out.
+# Release 1.0 routed on 49,381 um2; the ceiling holds that die, about 2 %
+# of spare cells and a margin of about 2 %
 
 [[goal]]
 figure = "die_area_um2"
-max    = 54520.0
+max    = 51500.0
