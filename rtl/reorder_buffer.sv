@@ -124,7 +124,10 @@ module reorder_buffer #(
   logic       read_b;
   logic [7:0] write_address;
   logic [7:0] read_address;
-  logic [2:0] write_group;
+  logic [2:0] write_group_a_low;
+  logic [2:0] write_group_a_high;
+  logic [2:0] write_group_b_low;
+  logic [2:0] write_group_b_high;
   logic       output_from_b;
 
   always_comb
@@ -149,9 +152,19 @@ module reorder_buffer #(
 
   always_ff @(posedge clk_f) begin
     write_address <= stream_address[stream];
-    write_group   <= stream_engine[stream][2:0];
     read_address  <= read_next;
     output_from_b <= read_b;
+  end
+
+  // Group select, one copy for each half word of each RAM, so that every copy
+  // sits beside its own multiplexer. Keep stops synthesis from merging the
+  // identical copies back into one register.
+  (* keep *)
+  always_ff @(posedge clk_f) begin
+    write_group_a_low  <= stream_engine[stream][2:0];
+    write_group_a_high <= stream_engine[stream][2:0];
+    write_group_b_low  <= stream_engine[stream][2:0];
+    write_group_b_high <= stream_engine[stream][2:0];
   end
 
   // ----------------------------------------------------------------------------
@@ -160,17 +173,22 @@ module reorder_buffer #(
 
   // Both words of a clk_h edge are written straight from the groups' result
   // registers, the older at the next clk_f edge and the newer one after it.
-  logic [125:0] write_data;
+  logic [125:0] write_data_a;
+  logic [125:0] write_data_b;
   logic [125:0] read_data_a;
   logic [125:0] read_data_b;
 
-  assign write_data = {res_valid[write_group], res_data[125*write_group +: 125]};
+  // Write data, one multiplexer per RAM
+  assign write_data_a[62:0]   = res_data[125*write_group_a_low +: 63];
+  assign write_data_a[125:63] = {res_valid[write_group_a_high], res_data[125*write_group_a_high + 63 +: 62]};
+  assign write_data_b[62:0]   = res_data[125*write_group_b_low +: 63];
+  assign write_data_b[125:63] = {res_valid[write_group_b_high], res_data[125*write_group_b_high + 63 +: 62]};
 
   history_ram u_history_a (
     .clk           (clk_f),
     .write_enable  (write_a),
     .write_address (write_address),
-    .write_data    (write_data),
+    .write_data    (write_data_a),
     .read_enable   (read_a),
     .read_address  (read_address),
     .read_data     (read_data_a)
@@ -180,7 +198,7 @@ module reorder_buffer #(
     .clk           (clk_f),
     .write_enable  (write_b),
     .write_address (write_address),
-    .write_data    (write_data),
+    .write_data    (write_data_b),
     .read_enable   (read_b),
     .read_address  (read_address),
     .read_data     (read_data_b)
