@@ -22,7 +22,10 @@ SIGNOFF    := signoff run signoff/$(DESIGN).toml
 RTL_FILES  := design.json $(sort $(shell find rtl macros -type f 2>/dev/null))
 COMMON     := flow/platform.tcl
 
-.PHONY: all synth floorplan pdn place scan cts cts-hold grt route eco finish gds views test \
+# Written by scripts/spare_places.tcl from release 1.0's placement
+SPARE_TABLE := flow/spare_islands.tsv
+
+.PHONY: all synth floorplan spares pdn place scan cts cts-hold grt route eco finish gds views test \
         check-model grid-drc early check-floorplan four-state scan-flush own-checks selftest-checks signoff clean
 all: gds views
 
@@ -68,12 +71,17 @@ floorplan: synth
 endif
 
 floorplan:
-	$(call run_stage,floorplan,,$(NETLIST) $(COMMON) flow/floorplan.tcl $(sort $(wildcard pins/*.pins)),\
+	$(call run_stage,floorplan,,$(NETLIST) $(COMMON) flow/floorplan.tcl $(SPARE_TABLE) $(sort $(wildcard pins/*.pins)),\
 	  $(FLOW_HOME),$(BUILD)/2_floorplan.odb,\
 	  $(OPENROAD) flow/floorplan.tcl)
 
-pdn: floorplan
-	$(call run_stage,pdn,floorplan,$(COMMON) flow/pdn.tcl,,\
+spares: floorplan
+	$(call run_stage,spares,floorplan,$(COMMON) flow/report.tcl flow/spares.tcl $(SPARE_TABLE),,\
+	  $(BUILD)/2_spares.odb,\
+	  $(OPENROAD) flow/spares.tcl)
+
+pdn: spares
+	$(call run_stage,pdn,spares,$(COMMON) flow/pdn.tcl,,\
 	  $(BUILD)/3_pdn.odb,\
 	  $(OPENROAD) flow/pdn.tcl)
 

@@ -54,7 +54,12 @@ foreach inst $swap_flops {
 set target_utilization  0.54
 set growth              1.07
 set final_cell_area [expr {($cell_area + $swap_area) * $growth}]
-set needed_area     [expr {($final_cell_area + $macro_area) / $target_utilization}]
+
+# Spare islands are final cells: no repair or tree buffer joins them, so
+# they take no allowance.
+set spare_count  [llength [spare_islands]]
+set spare_area   [expr {$spare_count * [spare_island_area]}]
+set needed_area  [expr {($final_cell_area + $spare_area + $macro_area) / $target_utilization}]
 
 # ----------------------------------------------------------------------------
 # Die and core
@@ -101,6 +106,7 @@ set free_core   [expr {$core_width * $core_height - $keepout * $keepout}]
 puts [format "synthesized cell area   %10.1f um2" $cell_area]
 puts [format "scan swap (%d flops)  %10.1f um2" [llength $swap_flops] $swap_area]
 puts [format "with %4.1f %% allowance   %10.1f um2" [expr {100 * ($growth - 1)}] $final_cell_area]
+puts [format "spare islands (%2d)      %10.1f um2" $spare_count $spare_area]
 puts [format "macro area              %10.1f um2" $macro_area]
 puts [format "needed at %2.0f %%          %10.1f um2" [expr {100 * $target_utilization}] $needed_area]
 puts [format "die                     %.3f x %.3f um" $die_width $die_height]
@@ -108,7 +114,7 @@ puts [format "core                    %.3f x %.3f um (%d rows)" $core_width $cor
 puts [format "keep-out                %.3f um square" $keepout]
 puts [format "core less keep-out      %10.1f um2" $free_core]
 puts [format "expected utilization    %10.1f %%" \
-  [expr {100.0 * ($final_cell_area + $macro_area) / $free_core}]]
+  [expr {100.0 * ($final_cell_area + $spare_area + $macro_area) / $free_core}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -4,7 +4,7 @@
 
 source flow/platform.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/2_spares.odb
 
 # ----------------------------------------------------------------------------
 # Supply nets

@@ -220,6 +220,36 @@ foreach name $listed {
 }
 note "unconstrained endpoints: [llength $unconstrained] [lrange $unconstrained 0 9]"
 
+# check_setup lists the clock pin of every spare flip-flop as unclocked,
+# because the island ties it low. Such a register has no path at all, and
+# any other unclocked register pin is a fault.
+proc tied_spare_clock {name} {
+  if {![regexp {^(spare_[^/]*_flop_[0-9]+)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [$::block findInst $inst_name]
+  return [expr {$inst ne "NULL" && [tied_in_island $inst CLK]}]
+}
+
+set spare_clocks 0
+set unclocked {}
+set listing 0
+foreach line [split $setup_output "\n"] {
+  if {[regexp {unclocked register/latch pins?\.} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {[tied_spare_clock $name]} {
+      incr spare_clocks
+    } else {
+      lappend unclocked $name
+    }
+  } else {
+    set listing 0
+  }
+}
+note "unclocked register pins: [llength $unclocked] [lrange $unclocked 0 9]"
+note "spare flip-flop clocks tied low: $spare_clocks, not counted as unclocked"
+
 setup_table
 
 tee -variable paths_output {report_checks -path_delay max -group_path_count 3 \
@@ -244,5 +274,8 @@ close $report
 
 if {[llength $unconstrained] > 0} {
   error "[llength $unconstrained] unconstrained endpoints, see $report_file"
+}
+if {[llength $unclocked] > 0} {
+  error "[llength $unclocked] unclocked register pins, see $report_file"
 }
 stage_end place

@@ -167,6 +167,96 @@ proc scan_master_name {master} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+# Every island holds these cells, named <island>_<role>_<i>. Each input pin
+# is tied to the island's tie-low net <island>_low_<tie>, and every output is
+# left open. The table gives each island's place as fractions of the core.
+set spare_table flow/spare_islands.tsv
+set spare_cells {
+  nand2  4  NAND2x1_ASAP7_75t_L  1
+  nor2   4  NOR2x1_ASAP7_75t_L   1
+  aoi22  2  AOI22x1_ASAP7_75t_L  2
+  oai22  2  OAI22x1_ASAP7_75t_L  2
+  xor2   2  XOR2x2_ASAP7_75t_L   3
+  inv    4  INVx1_ASAP7_75t_L    3
+  buf    2  BUFx4_ASAP7_75t_L    3
+  delay  2  HB2xp67_ASAP7_75t_L  3
+  flop   4  SDFHx1_ASAP7_75t_L   0
+  tie    4  TIELOx1_ASAP7_75t_L  -
+}
+
+# Spare cells are dont_touch, so every global_connect skips them with
+# ODB-0383, a thousand lines a stage. The spares stage connects their
+# supply pins before it marks them.
+suppress_message ODB 383
+
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
+# True when each named pin of a spare is on a net driven by a tie-low cell of
+# the spare's own island.
+proc tied_in_island {inst pins} {
+  set island [regsub {_[a-z0-9]+_[0-9]+$} [$inst getName] {}]
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]
+        || ![string match ${island}_tie_* [$driver getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Returns {name unit x y} for each island of the table.
+proc spare_islands {} {
+  set handle [open $::spare_table]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set islands {}
+  set header 1
+  foreach line $lines {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {$header} {
+      set header 0
+      continue
+    }
+    lassign [split $line "\t"] name unit x y
+    if {![string match spare_* $name] || ![string is double -strict $x]
+        || ![string is double -strict $y]} {
+      error "$::spare_table: bad line '$line'"
+    }
+    lappend islands [list $name $unit $x $y]
+  }
+  return $islands
+}
+
+proc spare_island_area {} {
+  set area 0.0
+  foreach {role count master_name tie} $::spare_cells {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare cell $master_name not found"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area [expr {$area + $count * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+  return $area
+}
+
+# ----------------------------------------------------------------------------
 # Clock distribution points
 # ----------------------------------------------------------------------------
 # The H-tree ends in eight tap points, at the centres of four columns by two

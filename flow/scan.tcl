@@ -174,11 +174,22 @@ set scan_flops   {}
 set flop_domain  [dict create]
 set domain_flops [dict create]
 set held_flops   {}
+set spare_flops  {}
 foreach domain $domains {
   dict set domain_flops $domain {}
 }
+
+# A spare flip-flop has every input on a tie-low cell of its own island. It
+# belongs to no domain and no chain until a metal change uses it.
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    if {![tied_in_island $inst {CLK D SI SE}]} {
+      fail "spare flip-flop [$inst getName] is not tied low in its island"
+    }
+    lappend spare_flops $inst
     continue
   }
   set clock [$inst findITerm CLK]
@@ -206,6 +217,7 @@ foreach inst [$block getInsts] {
   }
 }
 note "scan flip-flops: [llength $scan_flops] on the test clock roots"
+note "spare flip-flops: [llength $spare_flops], left out"
 if {[llength $held_flops] > 0} {
   note "WARNING: [llength $held_flops] scan flip-flops clocked ahead of the test muxes, left out:"
   foreach inst $held_flops {
@@ -881,6 +893,11 @@ for {set index 0} {$index < $chain_count} {incr index} {
 foreach inst $scan_flops {
   if {![dict exists $seen $inst]} {
     lappend failures "[$inst getName] is in no chain"
+  }
+}
+foreach inst $spare_flops {
+  if {[dict exists $seen $inst]} {
+    lappend failures "spare flip-flop [$inst getName] is on chain [dict get $seen $inst]"
   }
 }
 foreach iterm [$scan_enable getITerms] {

@@ -255,6 +255,22 @@ if {[catch {
     }
   }
 
+  # A spare flip-flop's clock pin is tied low by its own island, so it is
+  # no sink. It is counted apart, and any other pin without a clock fails.
+  proc tied_spare_clock {pin} {
+    if {![regexp {^(spare_.*)_flop_[0-9]+/CLK$} [get_full_name $pin] -> island]} {
+      return 0
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      return [expr {[string match TIELO* [get_property $cell ref_name]]
+        && [string match ${island}_tie_* [get_full_name $cell]]}]
+    }
+    return 0
+  }
+  set spare_clocks 0
+
   set sinks      [dict create]
   set macros     [dict create]
   set apart      {}
@@ -275,6 +291,10 @@ if {[catch {
       if {$clock in $domains && [dict exists $arrivals $clock $edge]} {
         lappend clocks $clock
       }
+    }
+    if {[tied_spare_clock $pin]} {
+      incr spare_clocks
+      continue
     }
     if {[llength $clocks] == 0 || $edge eq ""} {
       lappend unclocked $name
@@ -403,6 +423,7 @@ if {[catch {
   # --------------------------------------------------------------------------
   # Verdict
   # --------------------------------------------------------------------------
+  note "spare flip-flop clocks tied low, left out: $spare_clocks"
   set misses {}
   if {[llength $unclocked] > 0} {
     lappend misses "[llength $unclocked] sinks reached by no functional clock,\
