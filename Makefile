@@ -112,9 +112,11 @@ grt: cts-hold
 	    && $(OPENROAD) flow/grt_ff.tcl && $(OPENROAD) flow/grt_shift.tcl; })
 
 route: grt
-	$(call run_stage,route,grt,$(COMMON) flow/report.tcl flow/routing.tcl flow/route.tcl $(SDC),,\
+	$(call run_stage,route,grt,$(COMMON) flow/report.tcl flow/routing.tcl flow/timing_report.tcl flow/route.tcl $(SDC),,\
 	  $(BUILD)/7_route.odb,\
-	  $(OPENROAD) flow/route.tcl)
+	  { STAGE=route CORNER=ss $(OPENROAD) flow/timing_report.tcl \
+	    && STAGE=route CORNER=ff $(OPENROAD) flow/timing_report.tcl \
+	    && $(OPENROAD) flow/route.tcl; })
 
 # The ECO repairs one mode and one corner a session, each on the SPEF of an
 # extraction session ahead of it, and its last session routes the nets that
@@ -139,9 +141,11 @@ eco: route
 	    echo "eco: FAIL: pins without access after $(ECO_ROUTE_SESSIONS) route sessions"; exit 1 ))
 
 finish: eco
-	$(call run_stage,finish,eco,$(COMMON) flow/report.tcl flow/routing.tcl flow/finish.tcl $(SDC),,\
+	$(call run_stage,finish,eco,$(COMMON) flow/report.tcl flow/routing.tcl flow/finish.tcl flow/timing_report.tcl $(SDC),,\
 	  $(BUILD)/final.odb,\
-	  $(OPENROAD) flow/finish.tcl)
+	  { $(OPENROAD) flow/finish.tcl \
+	    && STAGE=finish CORNER=ss $(OPENROAD) flow/timing_report.tcl \
+	    && STAGE=finish CORNER=ff $(OPENROAD) flow/timing_report.tcl; })
 
 # Each corner is written in sessions of its own: the hand-off SDCs of both
 # modes, then the Liberty model from the model SDC that the first writes,

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# finish.tcl  Final database, netlist, parasitics and timing
+# finish.tcl  Final database, netlist and parasitics
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
@@ -8,14 +8,14 @@ set input 7_eco.odb
 read_db $build_dir/$input
 set block [ord::get_db_block]
 
-read_kit_corners [db_flavours] {SS FF}
+# Final timing is reported one corner a session, after this one
+# (timing_report.tcl).
+read_kit_corners [db_flavours] {SS}
 set_parasitics
 
 set report_file $build_dir/8_final.rpt
 set report [open $report_file w]
 source flow/routing.tcl
-
-read_mode_sdc $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Supplies and fill
@@ -72,8 +72,7 @@ step_done views
 # Parasitics
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, so the three corners' files hold
-# the same parasitics. Each is read for its own corner, since a single read
-# left the fast corner's hold a few ps off sign-off.
+# the same parasitics. The timing session of each corner reads its own.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final_ss.spef
@@ -84,22 +83,8 @@ if {![file exists $build_dir/final_ss.spef]} {
 foreach corner {tt ff} {
   file copy -force $build_dir/final_ss.spef $build_dir/final_$corner.spef
 }
-read_spef -corner ss $build_dir/final_ss.spef
-read_spef -corner ff $build_dir/final_ff.spef
 step_done extraction
 
-# ----------------------------------------------------------------------------
-# Final timing
-# ----------------------------------------------------------------------------
-timing_summary "final timing, extracted parasitics"
-
-tee -variable paths_output {report_checks -path_delay max -scenes ss -group_path_count 3 \
-  -format full_clock_expanded -fields {fanout cap slew} -digits 1}
-puts $report $paths_output
-tee -variable hold_output {report_checks -path_delay min -scenes ff -group_path_count 3 -digits 1}
-puts $report $hold_output
-tee -variable limit_output {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-puts $report $limit_output
 tee -variable design_output {report_design_area}
 puts $report $design_output
 

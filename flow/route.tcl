@@ -7,27 +7,19 @@ source flow/platform.tcl
 read_db $build_dir/6_grt.odb
 set block [ord::get_db_block]
 
-read_kit_corners [db_flavours] {SS FF}
-set_dont_use $dont_use_cells
+# The router needs no timing. Each corner's functional timing of the
+# global route is reported by a session of its own ahead of this one
+# (timing_report.tcl).
+read_kit_corners [db_flavours] {SS}
 set_parasitics
 
 set report_file $build_dir/7_route.rpt
 set report [open $report_file w]
 source flow/routing.tcl
 
-# ----------------------------------------------------------------------------
-# Functional timing after both repairs
-# ----------------------------------------------------------------------------
-# The shift-mode hold buffers went in without the functional constraints, so
-# functional timing is checked again here, on the same parasitics as the
-# repair.
-read_mode_sdc $::env(SDC)
 if {![grt::have_routes]} {
   fail "6_grt.odb holds no global route"
 }
-estimate_parasitics -global_routing
-timing_summary "functional timing after both repairs, global-route parasitics"
-step_done functional_check
 
 place_fill
 

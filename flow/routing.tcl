@@ -79,25 +79,26 @@ proc save_congestion_image {file} {
 # ----------------------------------------------------------------------------
 # Timing and size
 # ----------------------------------------------------------------------------
-# Worst and total negative setup slack of each clock at SS, and the worst
-# hold slack at each corner loaded. With several corners in one session the
-# timer mixes their latencies on the generated clocks (clk_h, clk_q and
-# clk_q_out take the slow corner's latency at the fast one), so those
-# figures are not sign-off's: on V06's final database the fast corner read
-# -131.3 ps at a PCS port and -36.3 ps from clk_q to clk_h, where sign-off,
-# one corner a session, read +2.3 ps. The ECO stage times one corner a session.
-proc timing_summary {title {corners {}}} {
-  if {$corners eq ""} {
-    set corners [sta::scenes]
-  }
+# Worst and total negative setup slack of each clock at SS, where SS is
+# loaded, and the worst hold slack at each corner loaded. With several
+# corners in one session the timer mixes their latencies on the generated
+# clocks (clk_h, clk_q and clk_q_out take the slow corner's latency at the
+# fast one), so those figures are not sign-off's: on V06's final database
+# the fast corner read -131.3 ps at a PCS port and -36.3 ps from clk_q to
+# clk_h, where sign-off, one corner a session, read +2.3 ps. The route,
+# ECO and finish stages therefore time one corner a session.
+proc timing_summary {title} {
   note $title
   if {[llength [sta::scenes]] > 1} {
     note "  several corners loaded: generated clocks mix their latencies, so these figures are not sign-off's"
   }
-  note [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+  # Setup is timed at SS alone.
   set clock_names {}
-  foreach clock [all_clocks] {
-    lappend clock_names [get_name $clock]
+  if {"ss" in [sta::scenes]} {
+    note [format "  %-10s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]
+    foreach clock [all_clocks] {
+      lappend clock_names [get_name $clock]
+    }
   }
   foreach clock [lsort $clock_names] {
     # A later search frees the path ends of an earlier one, so each figure
@@ -117,7 +118,7 @@ proc timing_summary {title {corners {}}} {
     }
     note [format "  %-10s %10.1f %12.1f %10d" $clock $wns $total $count]
   }
-  foreach corner $corners {
+  foreach corner [sta::scenes] {
     set figures [hold_figures $corner]
     if {[llength $figures] == 0} {
       note [format "  hold %-4s no paths" $corner]
@@ -135,21 +136,31 @@ proc is_physical_only {master} {
                 || [string match DECAP* [$master getName]]}]
 }
 
-# Cells other than macros, taps, fill and decap.
+# Cells other than macros, taps, fill and decap. The spare islands' cells,
+# every instance named spare_*, are counted in the total and again on a line
+# of their own.
 proc cell_summary {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set cells 0
   set area  0.0
+  set spare_cells 0
+  set spare_area  0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_physical_only $master]} {
       continue
     }
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     incr cells
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set area [expr {$area + $cell_area}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $cell_area}]
+    }
   }
   note [format "cells: %d, %.1f um2 (macros, taps, fill and decap aside)" $cells $area]
+  note [format "  of them spare cells: %d, %.1f um2" $spare_cells $spare_area]
 }
 
 # ----------------------------------------------------------------------------
