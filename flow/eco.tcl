@@ -130,18 +130,18 @@ if {$step ne "route"} {
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
-  # A small margin covers the change from the repair's estimates to the
-  # wires that the router will draw for the new and resized cells. At FF a
-  # hold margin of 5 ps took 1,171 endpoints into the repair for 36 misses,
-  # so hold gets 2 ps.
+  # The margins are the reserve that the base keeps for a metal-only change
+  # (25 ps of setup at SS, 5 ps of hold at every corner) and about a
+  # picosecond more for the wires that the router will draw for the new and
+  # resized cells.
   switch $step {
     func_ss {
       repair_design -slew_margin 10 -cap_margin 10
-      repair_timing -setup -setup_margin 5
-      repair_timing -hold -hold_margin 2
+      repair_timing -setup -setup_margin 27
+      repair_timing -hold -hold_margin 6
     }
     default {
-      repair_timing -hold -hold_margin 2
+      repair_timing -hold -hold_margin 6
     }
   }
   step_done repair

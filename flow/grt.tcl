@@ -63,15 +63,19 @@ step_done clock_pin_slew
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -global_routing
 electrical_table "limits after electrical repair"
-repair_timing -setup
+
+# The base keeps 25 ps of setup at SS for a later metal-only change, which
+# can add wire but no cell, so setup is repaired to 30 ps here.
+repair_timing -setup -setup_margin 30
 step_done repair_setup
 
 # ----------------------------------------------------------------------------
 # Hold repair, SS
 # ----------------------------------------------------------------------------
 # The margin covers the difference between global-route and extracted
-# parasitics on short hold paths.
-set hold_margin 10
+# parasitics on short hold paths, and the 5 ps of hold that the base keeps
+# for a metal-only change.
+set hold_margin 14
 repair_timing -hold -hold_margin $hold_margin
 step_done repair_hold
 

@@ -37,9 +37,9 @@ set hold_earlier [hold_buffer_names]
 # margin of 3 ps, and the routed design of run V03 missed by 4.7 ps at FF on
 # 25 endpoints (clk_q configuration registers into clk_h shadow sets). On
 # global-route parasitics the repair sees the routed clock wires, and the
-# margin covers the step from there to extraction. At that run's count of
-# hold misses, 10 ps takes in few endpoints.
-set hold_margin 10
+# margin covers the step from there to extraction and the 5 ps of hold that
+# the base keeps for a metal-only change.
+set hold_margin 14
 repair_timing -hold -hold_margin $hold_margin
 step_done repair_hold
 

@@ -45,7 +45,7 @@ step_done repair_design
 # ----------------------------------------------------------------------------
 # Hold repair, SS and FF
 # ----------------------------------------------------------------------------
-set hold_margin 10
+set hold_margin 14
 repair_timing -hold -hold_margin $hold_margin
 step_done repair_hold
 
