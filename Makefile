@@ -217,6 +217,13 @@ scan-flush: scan
 	python3 scripts/scan_flush.py --database $(BUILD)/4_scan.odb \
 	  --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush_placed
 
+# Placement digest of the final database. DIGEST_COMMIT and DIGEST_RUN name
+# the release run in its header.
+.PHONY: digest
+digest: finish
+	DIGEST_COMMIT=$(DIGEST_COMMIT) DIGEST_RUN=$(DIGEST_RUN) ODB=$(BUILD)/final.odb \
+	  OUT=$(BUILD)/layout_digest.txt $(OPENROAD) scripts/layout_digest.tcl
+
 # Sign-off and the project's own checks on the final design. A failed own
 # check stops the target unless its key stands in signoff/pending.
 own-checks: gds

@@ -64,6 +64,10 @@ run_check utilization env ODB="$build/final.odb" REPORT="$logs/utilization.rpt" 
 run_check keepout env ODB="$build/final.odb" REPORT="$logs/keepout.rpt" \
   $openroad scripts/check_keepout.tcl
 
+run_check digest env ODB="$build/final.odb" REFERENCE=runs/layout_digest.txt \
+  OUT="$logs/layout_digest.txt" REPORT="$logs/digest.rpt" THREADS="$threads" \
+  $openroad scripts/check_digest.tcl
+
 run_check clock_report env ODB="$build/final.odb" \
   SPEF_SS="$build/final_ss.spef" SPEF_FF="$build/final_ff.spef" \
   REPORT="$logs/clock_report.rpt" \

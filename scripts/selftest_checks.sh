@@ -172,6 +172,40 @@ for case in keepout_cell:instance keepout_wire:"signal wire" \
 done
 
 # ----------------------------------------------------------------------------
+# Layout digest
+# ----------------------------------------------------------------------------
+# The placed database is held to its own digest, and its damaged copies to
+# the same digest.
+digest=$work/digest_placed.txt
+if ! ODB="$placed" OUT="$digest" $openroad scripts/layout_digest.tcl \
+     > "$work/digest_placed.log" 2>&1; then
+  echo "FAIL: cannot write the digest of $placed, see $work/digest_placed.log"
+  exit 1
+fi
+awk '$1 == "tile" && !done { $NF = "unreadable"; done = 1 } { print }' "$digest" \
+  > "$work/digest_unparsable.txt"
+rm -f "$work/digest_absent.txt" "$work/digest_absent.odb"
+
+run good_digest check_digest ODB="$placed" REFERENCE="$digest"
+expect_good good_digest PASS
+
+damage moved_cell "$placed"
+run digest_moved_cell check_digest ODB="$work/moved_cell.odb" REFERENCE="$digest"
+expect_bad digest_moved_cell good_digest "1 of [0-9]+ tiles"
+
+run digest_slvt check_digest ODB="$work/slvt.odb" REFERENCE="$digest"
+expect_bad digest_slvt good_digest "master counts"
+
+run digest_no_reference check_digest ODB="$placed" REFERENCE="$work/digest_absent.txt"
+expect_bad digest_no_reference good_digest "no committed digest"
+
+run digest_unparsable check_digest ODB="$placed" REFERENCE="$work/digest_unparsable.txt"
+expect_bad digest_unparsable good_digest "unparsed"
+
+run digest_no_database check_digest ODB="$work/digest_absent.odb" REFERENCE="$digest"
+expect_bad digest_no_database good_digest "digest_absent.odb not found"
+
+# ----------------------------------------------------------------------------
 # Database with a clock tree
 # ----------------------------------------------------------------------------
 run good_clock clock_report ODB="$tree" SDC="$sdc"

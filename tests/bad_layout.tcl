@@ -63,7 +63,7 @@ proc first_signal_net {} {
 set cases {
   slvt utilization_low utilization_inside utilization_high
   keepout_cell keepout_wire keepout_special keepout_obstruction keepout_pin
-  keepout_fill keepout_allowed
+  keepout_fill keepout_allowed moved_cell
 }
 if {$case ni $cases} {
   error "unknown case $case, known: $cases"
@@ -203,6 +203,24 @@ if {$case eq "keepout_allowed"} {
   odb::dbSBox_create $swire [$tech findLayer M6] $inside_x $inside_y \
     [expr {$inside_x + [um 10.0]}] [expr {$inside_y + 288}] STRIPE
   puts "M7 wire, V6 via and M6 strap in the keep-out, M3 wire outside"
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+if {$case eq "moved_cell"} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[counted [$inst getMaster]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $site_width}] $y
+      if {[$inst getLocation] ne [list [expr {$x + $site_width}] $y]} {
+        error "[$inst getName] did not move"
+      }
+      puts "[$inst getName] moved from ($x, $y) east by one site of $site_width"
+      break
+    }
+  }
 }
 
 write_db $output
