@@ -228,3 +228,56 @@ L7   The text keeps clk_q's centre-west north  minor     The sink table is from 
                                                          where 12 clk_q gate-level cells lie. The
                                                          table is to be measured again.
 ===  ========================================  ========  ========================================  ==============================
+
+7  Review of the spare islands
+==============================
+
+Release 1.1 adds spare islands for metal-only changes (Farnham-DFE
+Specification, section 13), which changes the plan, so the plan of that
+release was reviewed again in the same way, for ordinary operation and the
+budgets. The findings are listed below.
+
+===  ========================================  ========  ========================================  ==============================
+ID   Failing case                              Severity  Fix, or reason for none                   Covered by
+===  ========================================  ========  ========================================  ==============================
+S1   Release 1.0 closed at +9.1 ps of setup    serious   The base keeps a reserve of +25 ps of     sign-off slack of run V08
+     at SS and +2.3 ps of hold at FF, and                setup at SS and +5 ps of hold at SS, TT   against the reserve
+     routing alone moved hold by -4.4 ps on 7            and FF, both modes. The repairs aim at
+     FF endpoints. A metal-only change adds              it with margins (section 13.6), each
+     wire and no cell, so nothing absorbs                island holds two hold delay cells, and a
+     that shift.                                         change re-routes only its own nets.
+S2   The engines hold nine tenths of the       serious   One island at the centre of each          island table, with the
+     cells, and a fix to the loop goes into              engine's cells in release 1.0's           distance of each engine island
+     all 54. Six islands per group on a grid             placement, two more per group and three   to its engine's cells
+     leave six engines or more without one               for each other unit, 82 in all.
+     near them.
+S3   A spare flip-flop with its scan enable    serious   Spare flip-flops are a class of their     scan stage report, chain check
+     tied is on no chain, so the chain checks            own, left out of the swap, the            and scan flush of the V08
+     fail, and the swap and stitch steps                 stitching, the chain check and the        netlist
+     would pull it into a chain.                         flush, and the chain check counts them.
+                                                         Section 13.5 says how a used spare is
+                                                         stitched in metal.
+S4   No database is committed, so a later      serious   A digest of every instance's master,      own check digest on the
+     change starts from the base as rebuilt.             place and orientation, fill included, is  release run and on a second
+     If a rebuild places one cell otherwise,             committed with its generator, and the     clean rebuild of the release
+     the new metal no longer fits the                    own check digest holds a rebuild to it.   commit
+     released base.
+S5   Most sinks sit below a functional clock   serious   The island table names, for each island,  island table
+     gate or an ungated gate-level cell. A               the nearest ungated leaf net of each
+     spare register on the nearest leaf may              domain and the gated leaf nets near it
+     be gated and load only when that gate               with their enables.
+     opens.
+S6   The floorplan sizes the die from the      minor     The floorplan adds the islands' area to   floorplan log and the
+     netlist, so spares read from a table are            the final cell area when it sizes the     utilization check of run V08
+     left out, and 70 islands put utilization            die (section 10.1).
+     at about 54.7 %.
+S7   Sign-off's documentation says spares      minor     Spares enter through the flow. Tried on   run T06; structure and
+     need no structure entry, and spare                  a small netlist both ways, the checks     coverage items of run V08
+     flip-flops hold their power-up state, so            treated the islands alike, and no allow
+     "constant output" would be the wrong                entry or exclusion is needed (section
+     reason for an allow entry.                          13.3).
+S8   Spare outputs are never routed, so        minor     Every spare pin must have an access       pin access report of the V08
+     access to their pins is never shown, and            point on the routed base                  routed database
+     a pin without an access point has                   (scripts/spare_access.tcl).
+     stopped two route sessions.
+===  ========================================  ========  ========================================  ==============================

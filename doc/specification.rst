@@ -703,11 +703,12 @@ more intrinsic delay, and are slower on these lengths (42.2 and 46.2 ps at
 
 The latency of the farthest register is derived stage by stage below by
 ``scripts/latency_budget.tcl``, from the SS and FF Liberty with the wire RC
-of section 8.2.2. The script builds the path as a netlist in which every
+of section 8.2.2, for the die of 664 rows (275.40 x 183.60 um) that the
+floorplan sizes with the spare islands (run V08). The script builds the path as a netlist in which every
 stage drives its real fanout through a distributed RC, with the clock rule's
 0.13 fF/um on the root, trunk and H-tree nets and M6 at the kit's RC on the
 others. The farthest register lies at a corner of its tap region. Its tap
-buffer stands at the corner less half the tap span, 125 um of wire from its
+buffer stands at the corner less half the tap span, 127 um of wire from its
 level-2 buffer, and drives a full group of 6 gate-level cells over 30 um.
 Its gate has the largest local tree found on a late clk_f path, that of the
 gearbox slot 3 gate in run V04 (9 leaves, the farthest 65.7 um from the
@@ -724,25 +725,25 @@ Stage                                           SS (ps)   FF (ps)   Sum, SS (ps)
 ==============================================  ========  ========  ============  ============
 clk_f pin through the test mux                  43        24        43            41.9
 Root gate ICGx4                                 30        16        73            30.0
-Trunk buffer 1, 87.3 um of M6                   25        17        98            26.3
-Trunk buffer 2, 43.7 um of M6 and 43.6 of M7    29        22        127           30.4
-H-tree 1, 66.8 um east or west                  36        28        163           35.6
-H-tree 2, 73.3 um of M7 and 51.8 of M6          43        35        206           40.7
-Tap, 30 um to the gate                          32        22        238           26.5
-Gate level, ICGx1 or BUFx2                      28        15        266           26.5
-Local root buffer, 9 leaves over 65.7 um        38        27        303           40.3
-Leaf buffer, 30 registers over 20 um            28        18        331           21.5
+Trunk buffer 1, 88.7 um of M6                   25        18        98            26.3
+Trunk buffer 2, 44.3 um of M6 and 44.4 of M7    30        22        127           30.4
+H-tree 1, 67.8 um east or west                  36        29        164           35.6
+H-tree 2, 74.6 um of M7 and 52.8 of M6          44        35        207           40.7
+Tap, 30 um to the gate                          32        22        239           26.5
+Gate level, ICGx1 or BUFx2                      28        15        267           26.5
+Local root buffer, 9 leaves over 65.7 um        38        27        305           40.3
+Leaf buffer, 30 registers over 20 um            28        18        332           21.5
 ==============================================  ========  ========  ============  ============
 
-The farthest clk_f register is thus at 331 ps at SS and 223 ps at FF, and run
+The farthest clk_f register is thus at 332 ps at SS and 225 ps at FF, and run
 V04 reached 319.7 ps and 217.8 ps. The second trunk buffer drives both level-1
 buffers. In clk_h each level-1 buffer drives 11 level-2 buffers, which the
 script times at 43 ps with all 11 inputs at one point, and the farthest clk_h
-register comes to 340 ps. In run V04 the same stage took 52.8 ps, with 105 ps
+register comes to 341 ps. In run V04 the same stage took 52.8 ps, with 105 ps
 of slew at the level-2 inputs, and the latest clk_h register (a sample
 register of engine 4 in group 5) came to 349.9 ps. A RAM clock pin is two
 cells below its tap and not three, and below the farthest tap it comes to
-291 ps at SS and 194 ps at FF. RAM pin figures are estimates, because the
+293 ps at SS and 196 ps at FF. RAM pin figures are estimates, because the
 pin's load comes from the RAM's typical-only view. In run V04 the clk_f RAM
 pins come to 274.2 to 279.3 ps and the earliest clk_f register to 280.5 ps, so
 the RAM pins set clk_f's earliest sink and add 6.3 ps to its skew. They get no
@@ -755,8 +756,8 @@ the middle of its tap buffer's span, 3 leaves over 20 um) and the nearest
 register (the first gate of the tap buffer at the tap point, one leaf). The
 planned figures below are the derived ones rounded to 5 ps, except where the
 plan keeps a wider margin that the derived figures meet: the latest clk_h and
-clk_q sink at SS (derived 340 ps), the earliest sink at FF (derived 184 ps)
-and the skews (derived 34 to 40 ps at SS). They are listed with those
+clk_q sink at SS (derived 341 ps), the earliest sink at FF (derived 185 ps)
+and the skews (derived 35 to 40 ps at SS). They are listed with those
 of run V04 on the routed design. The derivation takes every branch at its rule
 length and so does not give the spread of a routed tree, which is why run
 V04's skews exceed the derived ones.
@@ -769,7 +770,7 @@ Latest clk_h and clk_q sink          360 ps    230 ps    349.9 ps      250.1 ps
 Earliest sink, any domain            285 ps    175 ps    268.6 ps      176.2 ps
 Skew, clk_f and clk_q                45 ps     30 ps     45.5, 29.6    35.1, 22.5
 Skew, clk_h                          75 ps     50 ps     59.8 ps       55.3 ps
-Target mean sink latency             305 ps    200 ps    298.9 ps      200.8 ps
+Target mean sink latency             305 ps    205 ps    298.9 ps      200.8 ps
 clk_h mean against clk_f's           +10 ps    +10 ps    +19.2 ps      +16.5 ps
 clk_q mean against clk_f's           -15 ps    -10 ps    -20.1 ps      -16.3 ps
 ===================================  ========  ========  ============  ============
@@ -961,8 +962,9 @@ The timing budgets inside the block are derived below from the clock periods
 and the port delays. Port budgets count from the mean clock arrival at the
 registers, which the constraints take as the port's reference, so the tree's
 latency does not enter them. Budgets to a RAM input count from the
-register's clock, and the RAM clock pins arrive 25 to 40 ps earlier than the
-registers (section 8.2.3), which the register-to-RAM row takes off. Figures that rest on the RAMs' typical-only views include
+register's clock, and the RAM clock pins arrive up to 45 ps earlier than
+the registers (44.6 ps in the tree's rules, section 8.2.3), which the
+register-to-RAM row takes off. Figures that rest on the RAMs' typical-only views include
 the 10 % derate for such views (240 ps read clock-to-output, 55 ps input setup)
 and are estimates.
 
@@ -976,7 +978,7 @@ Configuration input to register                1,752          3,764.71 - 1,900 -
 Clock to configuration output                  1,752          3,764.71 - 1,900 - 113
 Sample RAM read data to next register          1,586 (est.)   1,882.35 - 56 - 240
 History RAM read data to gearbox slot          673 (est.)     941.18 - 28 - 240
-Register to RAM input                          818 (est.)     941.18 - 28 - 55 - 40
+Register to RAM input                          813 (est.)     941.18 - 28 - 55 - 45
 =============================================  =============  ========================
 
 Hold is checked with 8 ps of uncertainty at SS and FF. The clock trees are held
@@ -1058,6 +1060,17 @@ of run V03 the needed area is::
 which gives 654 rows, a core of 267.03 x 176.58 um, a keep-out of 44.28 um, a
 core less the keep-out of 45,191 um2 and a die of 271.35 x 180.90 um
 (49,087 um2).
+
+Release 1.1 adds 82 spare islands of 3.76 um2 each (section 13). They are
+final cells, which no repair or tree buffer joins, so their 308.5 um2 takes no
+allowance. With the synthesized area of the RTL of release 1.1 (16,518.8
+um2, 1,845.1 um2 of scan swap) the needed area is::
+
+    ((16,518.8 + 1,845.1) x 1.07 + 308.5 + 5,056.1) / 0.54 = 46,322 um2
+
+which gives 664 rows, a core of 271.08 x 179.28 um, a keep-out of 44.82 um, a
+core less the keep-out of 46,590 um2 and a die of 275.40 x 183.60 um
+(50,563 um2, run V08), within the ceiling of 51,500 um2.
 
 10.2  Regions
 -------------
@@ -1408,3 +1421,147 @@ After dp_rst_n alone the configuration channel is not interrupted, so a command
 can be accepted at any clk_q edge. Input words sampled before edge 1 count as
 invalid (v(-1) = 0), so no symbol from before the release reaches the PCS with
 pcs_valid high.
+
+13  Spare cells
+===============
+
+A change found after the base layers are fixed can be made in metal only if
+the cells it needs are already placed. The base therefore holds spare cells in
+islands, each a fixed cluster of unused LVT cells with room for a change of a
+few gates. A spare is used by rewiring its pins in V1 and above, and no cell
+is added, moved or resized (section 13.5).
+
+13.1  Island
+------------
+
+Every island holds the cells listed below. All are LVT, the flavour that most
+of the block uses, and the flip-flops are the scan flip-flops that the chains
+use.
+
+=============  ======================  =====  ==========================
+Role           Cell                    Count  Inputs tied by
+=============  ======================  =====  ==========================
+nand2          NAND2x1_ASAP7_75t_L     4      tie_1
+nor2           NOR2x1_ASAP7_75t_L      4      tie_1
+aoi22          AOI22x1_ASAP7_75t_L     2      tie_2
+oai22          OAI22x1_ASAP7_75t_L     2      tie_2
+xor2           XOR2x2_ASAP7_75t_L      2      tie_3
+inv            INVx1_ASAP7_75t_L       4      tie_3
+buf            BUFx4_ASAP7_75t_L       2      tie_3
+delay          HB2xp67_ASAP7_75t_L     2      tie_3
+flop           SDFHx1_ASAP7_75t_L      4      tie_0 (D, SI, SE and CLK)
+tie            TIELOx1_ASAP7_75t_L     4      -
+=============  ======================  =====  ==========================
+
+An island is 26 spares and 4 tie-low cells. Every spare input is tied to one
+of its own island's tie-low cells, so that a change frees one input without
+touching another island, and every output is left open. Each tie net carries
+at most 16 pins. A spare flip-flop has its clock, data, scan input and scan
+enable tied, so no clock tree carries a spare load and no chain passes
+through a spare. It holds its power-up state. Islands are named by unit and
+index (``spare_engine_12``, ``spare_group_3_1``, ``spare_writer_0``), cells
+by island, role and number (``spare_engine_12_nand2_0``) and tie nets by
+island and tie (``spare_engine_12_low_0``). No other instance name starts
+with ``spare_``.
+
+13.2  Count and places
+----------------------
+
+The engines hold about nine tenths of the cells, and a fix to the soft loop or
+to pass 2 goes into all 54 of them, so each engine has an island of its own.
+The islands are listed below by unit.
+
+===============================================  ==========  ============================================
+Unit                                             Islands     Place
+===============================================  ==========  ============================================
+Engine (54)                                      1 each      centre of the engine's cells
+Engine group (8), outside its engines            2 each      centres of the two halves of the group's
+                                                             own cells, split along the longer side
+Sample writer                                    3           centres of the unit's cells in three parts
+                                                             along its longer side
+Reorder buffer and history RAM crossing          3           likewise
+Gearbox and output strip                         3           likewise
+Packet decoder and link statistics               3           likewise
+===============================================  ==========  ============================================
+
+The 82 islands hold 2,460 cells, 2,132 spares and 328 tie-low cells. The
+places are the centres in release 1.0's placement (run V06). They are
+written by ``scripts/spare_places.tcl`` into a generated table, relative to
+the core, so that they carry over to a die of another size. The spare stage
+packs each island into a window of six rows by 52 sites (2.81 x 1.62 um) at
+its place, or at the nearest free window, on the rows and the site grid and
+clear of the taps, the clock root's cells, the other islands, the keep-out
+and the 2 um macro halos. It connects the supply pins and fixes the island
+before the power grid and global placement. The placer, the tree builder, the repair steps and the fill
+then work around the islands.
+
+The island table (``doc/spare_islands.rst``, generated from the routed base)
+lists each island's unit, place and cells, the nearest ungated leaf clock
+net of each domain, and the gated leaf nets near it with the enables of their
+clock gates.
+
+13.3  Entry through the flow
+----------------------------
+
+Spares enter through the flow, in the spare stage after the floorplan, and
+not through the RTL. The choice was tried on a small netlist, an 8-bit counter
+with one island, taken through placement, the tree, routing and fill once with
+the island created by the flow and once with it as a kept RTL module of kit
+cells (run T06). Sign-off's checks treated both alike. The structure check
+reported no constant output, unread input or undriven net for the island,
+the RTL comparison and the equivalence check counted only the counter's
+registers (or proved the spare flip-flops where both netlists held them),
+coverage and mutants drew nothing from the spare module, and no register clock
+pin was unclocked or endpoint unconstrained. Neither way needs an allow entry
+or a coverage exclusion. RTL entry therefore gains nothing, and it would put
+cells without a function into the RTL, need keep attributes to survive
+synthesis and count against the cell ceiling, while the places must come from
+a placement table either way.
+
+Because the comparisons look only at what reaches an output, sign-off does not
+show that the islands are present and tied. The island table, the cell report
+and the layout digest show it.
+
+13.4  Spares in the flow
+------------------------
+
+Every spare cell and tie net is marked do-not-touch and every spare cell is
+fixed, so no repair, resizing, buffer removal, legalization or fill step
+changes them. The die is sized with the spares' area counted as final cell
+area (section 10.1). The scan swap replaces only the synthesized plain
+flip-flops, and the stitching, the chain check and the scan flush leave the
+spare flip-flops out as a class of their own, which the chain check reports
+with its count. The cell report lists spares beside the tree, hold and repair
+buffers. On the routed base every spare pin, open outputs included, must have
+a pin access point, which ``scripts/spare_access.tcl`` reports.
+
+13.5  Using a spare
+-------------------
+
+A metal-only change keeps every cell and its place, fill included, and every
+layer through M1, and changes V1 and the layers above only. It may take a
+spare input off its tie net and join it to a signal, join a spare output to
+a net, and re-route the nets that it changes. It must not add, remove, move or
+resize a cell, re-route any other net, or change the clock distribution above
+the leaf nets.
+
+A spare flip-flop that is used is clocked from the nearest ungated leaf net of
+its domain, which the island table names. A gated leaf loads its registers
+only in the cycles that its gate's enable allows, so it is used only where the
+new register must load under that enable, which the table gives. A used spare
+flip-flop is stitched into the nearest chain of its domain in metal: its scan
+input takes the net on which the chosen chain flip-flop's QN drives the next
+scan input, its QN drives that next scan input, and its scan enable joins the
+nearest scan enable net. SDFHx1 has only QN, so the chain gains one flip-flop
+and one inversion, and the flush test, which reads the chains from the
+netlist, is run again on the changed netlist.
+
+13.6  Reserve for a metal-only change
+-------------------------------------
+
+A metal-only change adds wire and no cell, so the base keeps a reserve for
+it. Setup must be +25 ps or more at SS with 5 % OCV and hold +5 ps or more at
+SS, TT and FF, in both modes. The flow aims at it with margins: setup is
+repaired to 30 ps at global route and to 27 ps in the ECO stage, and hold to
+14 ps at global route and 6 ps in the ECO stage, one corner a session. The
+reserve is reported against the sign-off slack of every release run.
