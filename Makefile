@@ -217,6 +217,18 @@ scan-flush: scan
 	python3 scripts/scan_flush.py --database $(BUILD)/4_scan.odb \
 	  --chains $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush_placed
 
+# Pin access of every spare pin on the routed base, and the island table
+# (doc/spare_islands.rst, generated) with the clock leaves near each island.
+# ISLAND_RUN names the run in the table's header.
+.PHONY: spare-access island-table
+spare-access: finish
+	ODB=$(BUILD)/final.odb REPORT=$(BUILD)/logs/spare_access.rpt \
+	  $(OPENROAD) scripts/spare_access.tcl
+
+island-table: finish
+	ODB=$(BUILD)/final.odb RUN=$(ISLAND_RUN) OUTPUT=doc/spare_islands.rst \
+	  $(OPENROAD) scripts/island_table.tcl
+
 # Placement digest of the final database. DIGEST_COMMIT and DIGEST_RUN name
 # the release run in its header.
 .PHONY: digest

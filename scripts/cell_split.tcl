@@ -14,6 +14,7 @@ set steps {
   hold          {^hold[0-9]+$}
   setup_repair  {^rebuffer[0-9]+$ ^split[0-9]+$ ^clone[0-9]+$}
   design_repair {^wire[0-9]+$ ^load_slew[0-9]+$ ^max_cap[0-9]+$ ^fanout[0-9]+$}
+  spares        {^spare_}
   port_buffers  {^input[0-9]+$ ^output[0-9]+$ ^scan_in_buffer_[0-9]+$ ^scan_en_port$
                  ^test_mode_port$}
   scan          {^scan_enable_ ^scan_out_buffer_}

@@ -455,6 +455,7 @@ check supply_layers [expr {$high_signal == 0 && [llength $supply_high] == 0}] \
 # ----------------------------------------------------------------------------
 set plain {}
 set scan_flops {}
+set spare_flops {}
 set synchronizers 0
 set clock_root 0
 foreach inst [$block getInsts] {
@@ -462,7 +463,9 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF)} $master]} {
     continue
   }
-  if {[is_synchronizer_flop [$inst getName]]} {
+  if {[is_spare $inst] && [regexp {^SDFH} $master]} {
+    lappend spare_flops $inst
+  } elseif {[is_synchronizer_flop [$inst getName]]} {
     incr synchronizers
     if {[string match SDF* $master]} {
       lappend plain "[$inst getName] (synchronizer made scan)"
@@ -477,7 +480,27 @@ foreach inst [$block getInsts] {
   }
 }
 check scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
-  "[llength $scan_flops] scan, $synchronizers synchronizer, $clock_root clock root flip-flops, [llength $plain] others [lrange $plain 0 3]"
+  "[llength $scan_flops] scan, $synchronizers synchronizer, $clock_root clock root, [llength $spare_flops] spare flip-flops, [llength $plain] others [lrange $plain 0 3]"
+
+# A spare scan flip-flop stays off every chain until a metal change uses it.
+# Its clock, data, scan input and scan enable sit on tie-low nets of its own
+# island and its output drives nothing.
+set spare_faults {}
+set spare_set    [dict create]
+foreach inst $spare_flops {
+  dict set spare_set $inst 1
+  set name [$inst getName]
+  foreach pin {CLK D SI SE} {
+    if {![tied_in_island $inst $pin]} {
+      lappend spare_faults "$name/$pin not tied low in its island"
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output ne "NULL"
+      && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+    lappend spare_faults "$name/QN drives [$output getName]"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -542,6 +565,9 @@ if {[file tail $database] ne "4_place.odb"} {
       set inst   [$driver getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^SDFH} $master] && [[$driver getMTerm] getName] eq "QN"} {
+        if {[dict exists $spare_set $inst]} {
+          lappend spare_faults "[$inst getName] on chain $index"
+        }
         if {[dict exists $chain_of $inst]} {
           lappend cover_faults "[$inst getName] on chains [dict get $chain_of $inst] and $index"
           set start "a flip-flop already chained"
@@ -640,6 +666,18 @@ if {[file tail $database] ne "4_place.odb"} {
   check scan_enable [expr {[llength $enable_faults] == 0}] \
     "[llength $enable_faults] SE pins not fed from scan_en through buffers [lrange $enable_faults 0 3]"
 }
+
+if {[llength $spare_flops] == 0} {
+  set spare_detail "spare flip-flops: none found"
+} elseif {[llength $spare_faults] > 0} {
+  set spare_detail "spare flip-flops: [llength $spare_flops], [llength $spare_faults] faults\
+    [lrange $spare_faults 0 3]"
+} elseif {[file tail $database] eq "4_place.odb"} {
+  set spare_detail "spare flip-flops: [llength $spare_flops], tied off, left out as spares"
+} else {
+  set spare_detail "spare flip-flops: [llength $spare_flops], on no chain, left out as spares"
+}
+check scan_spares [expr {[llength $spare_flops] > 0 && [llength $spare_faults] == 0}] $spare_detail
 
 # ----------------------------------------------------------------------------
 # Verdict

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import subprocess
 import sys
 
@@ -33,6 +34,9 @@ CLASSES = [
     ("flow", "flow buffers", 0xb0b0b0),
 ]
 TEXT = 0x000000
+ISLAND_FILL = 0x00ff00
+ISLAND_MARGIN = 1.5
+ISLAND_NAME = re.compile(r"^(spare_.+)_[a-z0-9]+_\d+$")
 
 
 # Top-level logic (a few hundred cells) is drawn with the flow's buffers.
@@ -123,9 +127,21 @@ def draw(outline, instances, units, inserted, output, width):
     # Standard cells
     for name, *_ in CLASSES:
         drawing.layer(name)
+    islands = {}
     for kind, name, _, coordinates in instances:
-        if kind == "cell":
+        island = ISLAND_NAME.match(name)
+        if kind == "cell" and island:
+            islands.setdefault(island.group(1), []).append(coordinates)
+        elif kind == "cell":
             drawing.boxes(cell_class(units.get(name), name in inserted), [coordinates])
+
+    # Spare islands are a few micrometres wide, so each is drawn as its
+    # bounding box widened by a margin.
+    for boxes in islands.values():
+        drawing.boxes("island", [(min(box[0] for box in boxes) - ISLAND_MARGIN,
+                                  min(box[1] for box in boxes) - ISLAND_MARGIN,
+                                  max(box[2] for box in boxes) + ISLAND_MARGIN,
+                                  max(box[3] for box in boxes) + ISLAND_MARGIN)])
 
     # Macros, keep-out and outline
     die = outline["die"][0]
@@ -143,6 +159,8 @@ def draw(outline, instances, units, inserted, output, width):
     # Legend
     entries = [(name, label) for name, label, _ in CLASSES]
     entries.append(("macro", "sample, history RAM"))
+    if islands:
+        entries.append(("island", "spare islands"))
     drawing.legend(entries, die[2] + 8.0, die[3] - 6.0, 11.0, 7.0,
                    lambda string, x, y: left_text(string, x, y, 6.0))
     legend_right = drawing.top.dbbox().right + 3.0
@@ -156,6 +174,7 @@ def draw(outline, instances, units, inserted, output, width):
     drawing.style("keepout", 0xffffff, OUTLINE, dither=1)
     drawing.style("die", 0xffffff, OUTLINE, dither=1)
     drawing.style("clock", 0x000000, 0x000000, width=3)
+    drawing.style("island", ISLAND_FILL, OUTLINE, width=2)
     drawing.style("text", TEXT, TEXT)
 
     span = db.DBox(die[0] - 2.0, die[1] - 2.0, legend_right, die[3] + 2.0)

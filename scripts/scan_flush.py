@@ -47,6 +47,8 @@ def read_chains(path):
                 chains[current][words[0]] = words[1]
             elif words[0] == "end":
                 current = None
+            elif words[0].startswith("spare_"):
+                fail(f"chain {current} in {path} holds the spare flip-flop {words[0]}")
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{path} lists chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
     for index, chain in chains.items():
@@ -104,6 +106,16 @@ def cell_models(netlist, platform, work):
 
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+# The spare islands' scan flip-flops have their clock, data, scan input and
+# scan enable tied low and are on no chain, so they are counted and not shifted.
+def spare_flops(netlist):
+    with open(netlist) as handle:
+        return len(re.findall(r"^\s*SDFH\w+\s+\\?spare_\w+", handle.read(), re.MULTILINE))
+
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 def main():
@@ -136,6 +148,7 @@ def main():
                                          int(chains[index]["length"])))
 
     flavours, models = cell_models(arguments.netlist, platform, arguments.work)
+    spares = spare_flops(arguments.netlist)
     macros = sorted(os.path.join(ROOT, "macros", name)
                     for name in os.listdir(os.path.join(ROOT, "macros"))
                     if name.endswith(".sv"))
@@ -166,6 +179,7 @@ def main():
         output = handle.read()
     print(output.rstrip())
     print(f"netlist {arguments.netlist}, flavours {' '.join(flavours)}")
+    print(f"spare flip-flops: {spares} in the netlist, none in the chain table, left out as spares")
     print(f"compile {compiled - start:.1f} s, simulation {finished - compiled:.1f} s")
     verdicts = re.findall(r"^FLUSH (PASS|FAIL)", output, re.MULTILINE)
     if result.returncode != 0 or verdicts != ["PASS"]:
