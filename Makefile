@@ -243,9 +243,9 @@ own-checks: gds
 
 # The own checks, each seen to fail on a damaged copy of the placed and
 # tree databases or on a bad constraint
-selftest-checks: scan cts-hold
+selftest-checks: scan cts-hold finish
 	THREADS=$(THREADS) PLACED_ODB=$(BUILD)/4_place.odb TREE_ODB=$(BUILD)/5_cts.odb \
-	  scripts/selftest_checks.sh
+	  ROUTED_ODB=$(BUILD)/final.odb scripts/selftest_checks.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=

@@ -8,6 +8,10 @@ cd "$(dirname "$0")/.."
 
 placed=${PLACED_ODB:-build/flow/farnham_dfe/4_place.odb}
 tree=${TREE_ODB:-build/flow/farnham_dfe/5_cts.odb}
+scan=${SCAN_ODB:-$(dirname "$placed")/4_scan.odb}
+chains=${CHAIN_TABLE:-$(dirname "$placed")/scan_chains.txt}
+routed=${ROUTED_ODB:-$(dirname "$tree")/final.odb}
+access_window=${WINDOW:-5.0}
 work=${WORK:-build/selftest_checks}
 threads=${THREADS:-2}
 clock_expect=${CLOCK_EXPECT:-PASS}
@@ -87,13 +91,61 @@ mean_offset() {
     $1 == clock && NF == 9     { print corner, $NF }' "$work/$1.txt"
 }
 
+# damage CASE DATABASE [COPY]: a copy with one case of tests/bad_layout.tcl,
+# named after the case unless COPY is given
 damage() {
-  local case=$1 database=$2
-  if ! CASE=$case ODB=$database OUT="$work/$case.odb" $openroad tests/bad_layout.tcl \
-       > "$work/$case.make.log" 2>&1; then
-    echo "FAIL: cannot make $case, see $work/$case.make.log"
+  local case=$1 database=$2 copy=${3:-$1}
+  if ! CASE=$case ODB=$database OUT="$work/$copy.odb" $openroad tests/bad_layout.tcl \
+       > "$work/$copy.make.log" 2>&1; then
+    echo "FAIL: cannot make $copy, see $work/$copy.make.log"
     exit 1
   fi
+}
+
+# damage_chain CASE: a copy of the stitched database with one case of
+# tests/bad_chain.tcl
+damage_chain() {
+  if ! CASE=$1 ODB=$scan OUT="$work/$1.odb" $openroad tests/bad_chain.tcl \
+       > "$work/$1.make.log" 2>&1; then
+    echo "FAIL: cannot make $1, see $work/$1.make.log"
+    exit 1
+  fi
+}
+
+# floorplan_item NAME DATABASE ITEM: the floorplan check on a database, with
+# the one item as the verdict. Its other items are not judged here.
+floorplan_item() {
+  local name=$1 database=$2 item=$3 line
+  env CHECK_DB="$database" BUILD_DIR="$(dirname "$database")" \
+    $openroad scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
+  echo $? > "$work/$name.rc"
+  line=$(grep -E "^(PASS|FAIL) +$item " "$work/$name.log")
+  case $line in
+    PASS*) echo PASS > "$work/$name.txt"
+           echo 0 > "$work/$name.rc" ;;
+    FAIL*) sed -E 's/^FAIL +([^ ]+) +/FAIL: \1 /' <<< "$line" > "$work/$name.txt"
+           echo 1 > "$work/$name.rc" ;;
+    *)     tail -n 1 "$work/$name.log" > "$work/$name.txt" ;;
+  esac
+}
+
+# flush NAME SOURCE TABLE: the scan flush of a database, or of a netlist
+# (.v), against a chain table. The verdict names the failing chains.
+flush() {
+  local name=$1 source=$2 table=$3 input=--database
+  if [[ $source == *.v ]]; then
+    input=--netlist
+  fi
+  python3 scripts/scan_flush.py $input "$source" --chains "$table" --work "$work/$name" \
+    > "$work/$name.log" 2>&1
+  echo $? > "$work/$name.rc"
+  awk '
+                                { last = $0 }
+    $1 == "chain" && / FAIL /   { $1 = $1; failing = failing "; " $0 }
+    /^FLUSH PASS$/              { verdict = "PASS" }
+    /^FLUSH FAIL /              { sub(/^FLUSH FAIL /, ""); verdict = "FAIL: " $0 failing }
+    END                         { print (verdict != "" ? verdict : last) }' \
+    "$work/$name.log" > "$work/$name.txt"
 }
 
 # delay_branch NAME CLOCK BRANCH DATABASE: a copy with buffers on one leaf
@@ -123,9 +175,9 @@ spef() {
   fi
 }
 
-for database in "$placed" "$tree"; do
-  if [ ! -f "$database" ]; then
-    echo "FAIL: $database not found"
+for input in "$placed" "$scan" "$chains" "$tree" "$routed"; do
+  if [ ! -f "$input" ]; then
+    echo "FAIL: $input not found"
     exit 1
   fi
 done
@@ -206,6 +258,51 @@ run digest_no_database check_digest ODB="$work/digest_absent.odb" REFERENCE="$di
 expect_bad digest_no_database good_digest "digest_absent.odb not found"
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops and the scan chains
+# ----------------------------------------------------------------------------
+floorplan_item good_scan_spares "$scan" scan_spares
+expect_good good_scan_spares PASS
+
+damage_chain spare_spliced
+floorplan_item scan_spare_spliced "$work/spare_spliced.odb" scan_spares
+expect_bad scan_spare_spliced good_scan_spares "on chain 3"
+
+damage_chain spare_scan_enable
+floorplan_item scan_spare_enable "$work/spare_scan_enable.odb" scan_spares
+expect_bad scan_spare_enable good_scan_spares "/SE not tied low"
+
+damage spares_removed "$scan"
+floorplan_item scan_no_spares "$work/spares_removed.odb" scan_spares
+expect_bad scan_no_spares good_scan_spares "none found"
+
+# ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+flush good_flush "$scan" "$chains"
+expect_good good_flush PASS
+
+# The chain with the spliced spare shifts through a flip-flop whose clock is
+# tied low.
+flush flush_spare_spliced "$work/spare_spliced.odb" "$chains"
+expect_bad flush_spare_spliced good_flush "1 chains; chain 3 .* FAIL"
+
+# A chain table written from the spliced copy lists the spare after the
+# middle flip-flop of chain 3.
+spare=$(awk '$1 ~ /^spare_/ && $2 == "QN" { print $1 }' "$work/spare_spliced.make.log")
+if [ -z "$spare" ]; then
+  echo "FAIL: no spliced spare named in $work/spare_spliced.make.log"
+  exit 1
+fi
+awk -v spare="$spare" '
+  $1 == "chain"                                     { chain = $2; flops = 0 }
+  chain == 3 && $1 ~ /^(length|inversions)$/        { sub(/[0-9]+$/, $2 + 1) }
+                                                    { print }
+  chain == 3 && NF == 1 && $1 !~ /^(scan_|end$)/ && ++flops == 101 { print spare }' \
+  "$chains" > "$work/spare_listed_chains.txt"
+flush flush_spare_listed "$work/flush_spare_spliced/netlist.v" "$work/spare_listed_chains.txt"
+expect_bad flush_spare_listed good_flush "chain 3 .* holds the spare flip-flop $spare"
+
+# ----------------------------------------------------------------------------
 # Database with a clock tree
 # ----------------------------------------------------------------------------
 run good_clock clock_report ODB="$tree" SDC="$sdc"
@@ -255,6 +352,36 @@ for case in false_path:"set_false_path at .* acts between .*clk_h.* and .*clk_f"
   run "crossing_$name" crossing_report ODB="$tree" SDC="$work/$name.sdc"
   expect_bad "crossing_$name" good_crossing "${case#*:}"
 done
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+# The island table needs the leaf nets of the tree.
+run good_islands island_table ODB="$tree" OUTPUT="$work/good_islands.rst"
+expect_good good_islands PASS
+
+run islands_before_tree island_table ODB="$placed" OUTPUT="$work/islands_before_tree.rst"
+expect_bad islands_before_tree good_islands "no leaf nets of clk_f"
+
+run islands_no_spares island_table ODB="$work/spares_removed.odb" \
+  OUTPUT="$work/islands_no_spares.rst"
+expect_bad islands_no_spares good_islands "no spare cells"
+
+# Pin access runs on the cells within WINDOW um of an island.
+run good_access spare_access ODB="$routed" WINDOW="$access_window"
+expect_good good_access PASS
+
+run access_unrouted spare_access ODB="$tree" WINDOW="$access_window"
+expect_bad access_unrouted good_access "holds no routed net"
+
+damage spares_removed "$routed" routed_spares_removed
+run access_no_spares spare_access ODB="$work/routed_spares_removed.odb" \
+  WINDOW="$access_window"
+expect_bad access_no_spares good_access "no spare cells"
+
+damage spare_turned "$routed"
+run access_turned spare_access ODB="$work/spare_turned.odb" WINDOW="$access_window"
+expect_bad access_turned good_access "without an access point"
 
 # ----------------------------------------------------------------------------
 # Summary

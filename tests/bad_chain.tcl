@@ -9,7 +9,10 @@ set output   $::env(OUT)
 read_db $database
 set block [ord::get_db_block]
 
-set cases {si_moved si_scan_en clock_cross enable_off unbalanced sync_end buffer_inside}
+set cases {
+  si_moved si_scan_en clock_cross enable_off unbalanced sync_end buffer_inside
+  spare_spliced spare_scan_enable
+}
 if {$case ni $cases} {
   error "unknown case $case, known: $cases"
 }
@@ -113,6 +116,53 @@ if {$case eq "sync_end"} {
   [$sync findITerm SI] connect [[$last findITerm QN] getNet]
   set port_buffer [[[[$block findBTerm "scan_out\[3\]"] getNet] getFirstOutput] getInst]
   move_pin $port_buffer A [dict get $nets QN]
+}
+
+# ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+# The spare flip-flop nearest the middle of chain 3 is used. Spare cells and
+# their tie nets are dont_touch, so the flags are cleared for the change and
+# set again after it.
+if {$case in {spare_spliced spare_scan_enable}} {
+  lassign [$middle getLocation] x y
+  set spare ""
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$spare eq "" || $distance < $nearest} {
+      set spare   $inst
+      set nearest $distance
+    }
+  }
+  if {$spare eq ""} {
+    error "no spare flip-flop (spare_*_flop_*) in $database"
+  }
+  set tie [[$spare findITerm SI] getNet]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+}
+
+# The stitch takes the spare in after the middle flip-flop, as it joins any
+# chain member, by SI and QN alone. Its clock and scan enable stay tied low.
+if {$case eq "spare_spliced"} {
+  set after  [lindex $chain 101]
+  set scan_output [odb::dbNet_create $block spare_scan_output_test]
+  move_pin $spare SI [[$middle findITerm QN] getNet]
+  move_pin $spare QN $scan_output
+  move_pin $after SI $scan_output
+}
+
+if {$case eq "spare_scan_enable"} {
+  move_pin $spare SE [[$middle findITerm SE] getNet]
+}
+
+if {$case in {spare_spliced spare_scan_enable}} {
+  $spare setDoNotTouch 1
+  $tie setDoNotTouch 1
 }
 
 write_db $output

@@ -63,7 +63,7 @@ proc first_signal_net {} {
 set cases {
   slvt utilization_low utilization_inside utilization_high
   keepout_cell keepout_wire keepout_special keepout_obstruction keepout_pin
-  keepout_fill keepout_allowed moved_cell
+  keepout_fill keepout_allowed moved_cell spares_removed spare_turned
 }
 if {$case ni $cases} {
   error "unknown case $case, known: $cases"
@@ -220,6 +220,66 @@ if {$case eq "moved_cell"} {
       puts "[$inst getName] moved from ($x, $y) east by one site of $site_width"
       break
     }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+# Spare cells and their tie nets are dont_touch, so the flags are cleared
+# before they are removed.
+if {$case eq "spares_removed"} {
+  set spares {}
+  set ties   [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+          dict set ties $net 1
+        }
+      }
+    }
+  }
+  if {[llength $spares] == 0} {
+    error "no spare cells (spare_*) in $database"
+  }
+  dict for {net _} $ties {
+    $net setDoNotTouch 0
+  }
+  foreach inst $spares {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  dict for {net _} $ties {
+    odb::dbNet_destroy $net
+  }
+  puts "[llength $spares] spare cells and [dict size $ties] tie nets removed"
+}
+
+# A flip-flop and an XOR2 of the first island are turned by 90 degrees, an
+# orientation that no row allows. A FIRM cell cannot be turned, so each is
+# PLACED for the change.
+if {$case eq "spare_turned"} {
+  set island ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_.+)_flop_0$} [$inst getName] -> island]} {
+      break
+    }
+  }
+  if {$island eq ""} {
+    error "no spare flip-flop (spare_*_flop_0) in $database"
+  }
+  foreach name [list ${island}_flop_0 ${island}_xor2_0] {
+    set inst   [$block findInst $name]
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    puts "$name turned to R90 at ($x, $y)"
   }
 }
 
