@@ -1497,8 +1497,8 @@ then work around the islands.
 
 The island table (``doc/spare_islands.rst``, generated from the routed base)
 lists each island's unit, place and cells, the nearest ungated leaf clock
-net of each domain, and the gated leaf nets near it with the enables of their
-clock gates.
+net of each domain, and the gated leaf nets within 15 um of it with the
+enables of their clock gates.
 
 13.3  Entry through the flow
 ----------------------------

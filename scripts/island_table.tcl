@@ -11,7 +11,7 @@ source flow/platform.tcl
 
 set output_file [setting OUTPUT doc/spare_islands.rst]
 set run_name    [setting RUN ""]
-set gated_reach [setting GATED_REACH 30.0]
+set gated_reach [setting GATED_REACH 15.0]
 set domains     {clk_f clk_h clk_q}
 set kinds       {}
 set island_mix  {}
