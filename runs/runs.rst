@@ -67,4 +67,8 @@ V07  92cf0a6     release, PASS   +9.1 (SS, all clocks)           0         +2.3 
 D01  92cf0a6     deck, seed 2    -                               -         -          -         0 (deck)        -                 v07_release.rst
 D02  92cf0a6     deck, seed 3    -                               -         -          -         0 (deck)        -                 v07_release.rst
 X01  3ee0718     route, killed   out of memory, no figures       -         -          -         -               -                 v07_release.rst
+B06  465123e     bench, mutants  -                               -         -          -         -               -                 v08_signoff.rst
+T06  none        spare entry     small netlist, see record       -         -          -         -               -                 t06_spare_entry.rst
+C13  none        FF hold repair  +0.3 / +207.9 / +31.2 (tree)    0         +3.0 FF    -         -               273.8 x 182.5 um  c13_spare_islands.rst
+V08  72816f3     sign-off        see record                      -         -          0         0 (router)      275.4 x 183.6 um  v08_signoff.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

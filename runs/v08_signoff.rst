@@ -1,0 +1,122 @@
+==================================================
+Run V08: the first sign-off run with spare islands
+==================================================
+
+1  Run
+======
+
+The RTL change of the history RAM write data (commit 465123e) was judged
+first by sign-off's function checks in a folder of their own (run B06):
+design 14 of 14 items, bench 11 of 11 runs, coverage 98.3 % of lines and
+98.5 % of branches, mutants 27 of 30 (1 set aside) and 19 of 20, the same
+figures as release 1.0. No mutant was drawn in the new select copies.
+
+Run V08 is ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean
+clone of main. Synthesis ran at 465123e and the clone was brought to
+72816f3 before the floorplan, so every stage from the floorplan on was
+built once with the stage inputs of 72816f3 (spares, one-corner timing,
+reserve margins, digest). Later commits change no stage input but
+``signoff/pending``, which the tree stage reads for its stop rule. The
+pending list held the digest row at 72816f3 and is empty after 45a6a2a, so
+a build at a later commit runs again from the tree stage, with the same
+inputs otherwise. The synthesized netlist was byte-identical to the one
+that B06's synthesis gave at 4 threads. Figures at a RAM pin rest on
+typical-only views and are estimates.
+
+2  Stages
+=========
+
+The stages took the times below (11 threads, 15 cores, with CI runs of 4
+threads beside the placement and the ECO route).
+
+===========  ========  =========  ====================================================
+Stage        Time (s)  Peak (GB)  Result
+===========  ========  =========  ====================================================
+synthesis    213       0.8        121,405 cells
+floorplan    16        0.5        275.40 x 183.60 um, 664 rows, 53.7 % expected
+spares       8         0.3        82 islands, 2,460 cells, 308.5 um2
+pdn          195       1.7        -
+place        546       3.1        51.8 %, WNS clk_f +38.9 ps (V06 +3.9)
+scan         24        0.9        328 spare flip-flops left out
+cts          277       1.7        tree report PASS
+cts_hold     110       1.7        -
+grt          2705      3.9        overflow 0, four sessions
+route        4961      24.9       0 violations, 0 antenna, 0 open nets
+eco          3923      25.5       13 cells added, one route session
+finish       440       2.2        final.odb, SPEF, timing at SS and FF
+===========  ========  =========  ====================================================
+
+Global route took 2,705 s against V06's 1,605 s, mostly in the FF hold
+repair (985 s against 317 s), because the hold margin rose from 10 to
+14 ps for the reserve. It added hold buffers to match: the routed design
+holds 8,126 hold buffers (V06: 4,226).
+
+3  Timing and reserve
+=====================
+
+The finish stage, one corner a session on the final extraction, read::
+
+    clock        WNS (ps)     TNS (ps)    failing
+    clk_f            62.1          0.0          0
+    clk_h           115.5          0.0          0
+    clk_q           319.5          0.0          0
+    clk_q_out      1706.3          0.0          0
+    hold ss   worst     17.2 ps, 0 failing endpoints
+    hold ff   worst      6.2 ps, 0 failing endpoints
+
+The ECO stage found setup at +62.1 ps at SS before any repair and hold at
+-9.7 ps at SS and -2.6 ps at FF on one endpoint each. It added a BUFx12
+for one slew miss and 12 hold buffers (margin 6 ps), nothing in shift mode,
+and one route session gave 0 violations with no pin without access.
+
+4  Spares
+=========
+
+Every spare pin of the routed base has an access point
+(``scripts/spare_access.tcl`` on 7_route.odb, pin access on the 59,961
+instances within 5 um of an island, 300 s)::
+
+    spare cells: 2460 in 82 islands, pins 7380 (2132 open)
+    total                  7380   7380        0
+    PASS
+
+The cell report of the final database (``scripts/cell_split.tcl``)::
+
+    step                       cells     area um2
+    tree                        2079        514.3
+    hold                        8126        592.4
+    setup_repair                   1          0.1
+    design_repair               1829        378.4
+    spares                      2460        308.5
+    port_buffers                 735         54.0
+    scan                        1109        118.3
+    antenna                        0          0.0
+    physical                  172295      19335.1
+    synthesis                 121389      23425.0
+    total, physical apart     137728      25391.0
+
+The total counts the ten RAMs. The island table (``doc/spare_islands.rst``,
+generated from this run's final database) gives each island's leaves. Engine
+islands lie 0.9 to 29 um from their engine's centroid, where an engine's
+cells lie 30 to 66 um from it on average, because the engines of a group
+interleave. The nearest ungated clk_f and clk_h leaves are within about 31
+and 70 um of every island, but clk_q has few ungated leaves, and its nearest
+is up to 181 um away (spare_group_0_0). The layout digest of the final
+database (310,023 instances, fill included) is ``runs/layout_digest.txt``.
+
+5  Utilization
+==============
+
+The utilization check of the final database read::
+
+    standard cells               137718      20334.8 um2
+    macros                           10       5056.1 um2
+    core less keep-out                       46590.4 um2
+    utilization                               54.50 %  (53.5 to 54.5 %)
+    PASS
+
+That is 54.499 %, 0.002 % under the upper bound (1.0 um2 of cells). The die
+was sized for 7 % of growth from the scan netlist, and the routed cells grew
+by 9.0 %, the rest of the hold buffers of the reserve's margins. The next
+die should be sized for 9 % of growth, which gives 54.0 % at this cell area
+on about 51,100 um2, within the ceiling of 51,500 um2.

@@ -13,7 +13,7 @@ sample RAMs and 2 history RAMs. One test mux and three root clock gates of
 one cell make clk_f, clk_h and clk_q, and each domain is distributed by a
 designed trunk, H-tree, taps and one level of gate-level cells.
 
-![Routed floorplan of run V06, cells coloured by unit, wiring and supply mesh left out](runs/v06_layout.png)
+![Routed floorplan of run V08, cells coloured by unit, spare islands in green, wiring and supply mesh left out](runs/v08_layout.png)
 
 The clock distribution of run V06 (trunks, H-tree, taps and gate-level
 cells of the three domains) is pictured in `runs/v06_clock_tree.png`. The specification is
@@ -21,66 +21,77 @@ cells of the three domains) is pictured in `runs/v06_clock_tree.png`. The specif
 the review table in `doc/design_review.rst` and the integration notes in
 `doc/integration.rst`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 92cf0a6, tagged `v1.0`, and it is signed off: run V07,
-`make signoff THREADS=11 SIGNOFF_ARGS=--release` at that commit, ended in
-SIGNOFF PASS with the release bars (29 checks passed, none failed or open;
-frozen, antenna, rebuilt, levels and faults had nothing to judge), and the
-own checks passed 7 of 7: the scan flush and the four-state simulation of the
-final netlist, the SLVT share, the utilization (54.16 %), the keep-out, the
-clock report and the crossing report (record `runs/v07_release.rst`).
+Each release is named by its commit on branch main. The releases are listed
+below with the run that signed each off.
 
-Main after `v1.0` changes documents and records, a comment in
-`flow/cts.tcl`, and the flow's hold reports in `flow/report.tcl` and
-`flow/routing.tcl` (one procedure for a corner's hold figures; the routing
-stages' summary now takes the worst over every path group and says when
-several corners are loaded). They touch only a comment and reports, so they
-should change no cell or wire, but they are inputs of every stage from
-placement on, and `make` at main builds those stages again; that build has
-not been run.
+| Release | Commit | Run | Verdict | Main figures |
+|---|---|---|---|---|
+| 1.0 | 92cf0a6 | V07, the release bars on the databases of V06 | SIGNOFF PASS, 29 passed; own checks 7 of 7 | setup +9.1 ps at SS (estimate), hold +2.3 ps at FF, 129,622 cells, die 272.16 x 181.44 um at 54.16 % |
+| 1.1 | not made | V08, see below | not signed off | see the targets table |
+
+Release 1.0 is rebuilt from its commit in a clean clone, alone on the
+machine:
+
+```
+git clone <repository> farnham-dfe
+cd farnham-dfe
+git checkout 92cf0a6
+make signoff THREADS=11 SIGNOFF_ARGS=--release
+```
+
+On 15 cores this takes about 5 hours, with a peak of 26 GB in detailed
+routing, so no other route may run beside it (run X01 ran out of memory
+beside one). A stage runs again only where the content of its inputs
+differs, and a layout repeats only at the thread count that it was built
+with, which is 11 for release 1.0 and run V08. Earlier records name a tag `v1.0`.
+Tags do not reach the repository, so the commit names the release.
+
+Release 1.1 makes the base ready for a change in metal only: 82 spare
+islands of 30 cells are placed and fixed before global placement
+(specification, section 13), the base keeps a reserve of +25 ps of setup
+and +5 ps of hold for such a change, and a layout digest holds a rebuild to
+the released placement. It also gives each history RAM its own write-data
+multiplexer, times the route and finish stages one corner a session, and
+derives the latency budget again for its die.
 
 ## Targets and results
 
-V07 judged the databases and views of run V06, a `make signoff THREADS=11
-SIGNOFF_ARGS=--record` in a clean clone of main at e2e26a7 (record
-`runs/v06_signoff.rst`), which ended in SIGNOFF PASS with 28 checks passed.
-92cf0a6 differs from e2e26a7 only in documents, run records, pictures,
-`runs/signoff.csv` and a script that no stage reads, so every stage was up
-to date at 92cf0a6, and V07's figures equal V06's. V06 stopped once, while
-the views were written, and the same command in the same clone resumed at
-the views; the stages before them were built once. The figures below are
-V06's and V07's. Figures that rest on the RAMs' typical-only timing views
-are estimates.
+The targets are listed below with release 1.0's results (run V06, judged
+again with the release bars in V07) and those of run V08, the first build of
+release 1.1 (record `runs/v08_signoff.rst`). V08's stages were built with
+the stage inputs of commit 72816f3. Figures that rest on the RAMs'
+typical-only timing views are estimates. Where V08's column says "sign-off
+running", the figure comes from sign-off and is not in yet.
 
-| Target | Specification | Result | Run |
+| Target | Specification | Release 1.0 (V06) | V08 |
 |---|---|---|---|
-| Throughput | 25 symbols per clk_f | 25.0 (bench figure `symbols_per_clk_f`) | V06 |
-| Bench | every run passes | 15 of 15 bench items on the RTL, 22 of 22 on the netlists | V06 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (1 set aside), 19 of 20; the four survivors have tests or proofs of their own (`runs/b05_mutant_tests.rst`) | V06, B05 |
-| Coverage | 90 % lines and branches | 98.3 % lines, 98.5 % branches | V06 |
-| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points (statistics counters) rest on 20,000 random cycles | V06 |
-| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain of the final netlist (796 to 1,806 flip-flops) | V06 |
-| Cells | about 117,000 at synthesis (first estimate 50,000) | 119,623 at synthesis; 129,622 placed and routed, of them 2,039 tree, 4,226 hold and 1,905 repair buffers | V06 |
-| Setup | 0 or better at SS with 5 % OCV, both modes | +9.1 ps worst, at a history RAM input (estimate) | V06 |
-| Hold | 0 or better at SS, TT and FF, both modes | +14.8 / +9.0 / +2.3 ps at SS / TT / FF (func); the ECO stage added 28 cells | V06 |
-| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | routed, extracted: skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps at SS; FF and clk_q_out in `doc/clock_figures.rst` | V06 |
-| Crossings | every path between clk_f, clk_h and clk_q timed | every pair timed at its single-cycle relation, no exception between the clocks (crossing report, `doc/clock_figures.rst`) | V06 |
-| Outline | 3:2 at 54 % (53.5 % to 54.5 %) of the core less the keep-out, die at most 54,520 um2 | 272.16 x 181.44 um die (49,381 um2), 54.16 % routed | V06 |
-| Routing | no DRC marker, no antenna violation | router 0; kit deck 0 markers beyond the rules that stock blocks break (107 of 532 windows, as sign-off draws them); the kit has no antenna rules | V06 |
-| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass: worst slew 288.1 ps at scan_out_buffer_2/Y, capacitance 14.3 of 23.0 fF, every port buffered; clock slew 46.2 ps | V06 |
-| Static IR drop | 3 % per rail | 2.21 % VDD, 2.49 % VSS (estimate, RAM power from the specification) | V06 |
-| Power | - | 114.1 mW at TT on the workload (estimate) | V06 |
-| SLVT share | 28 % or less | 1.42 % of cells | V06 |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS with the release bars, 29 passed (V07); 28 passed (V06) | V06, V07 |
+| Throughput | 25 symbols per clk_f | 25.0 | 25.0 (B06) |
+| Bench, coverage, mutants | every run; 90 % lines and branches; 26 of 30, 14 of 20 | 11 of 11; 98.3 %, 98.5 %; 27 of 30, 19 of 20 | the same (B06, on the RTL of 465123e) |
+| Cells | about 117,000 at synthesis | 119,623; 129,622 routed | 121,405; 137,718 routed, of them 2,079 tree, 8,126 hold, 1,829 repair buffers and 2,460 spare cells |
+| Spare islands | 82 islands of about 28 cells, every pin reachable | - | 82 islands of 30 cells, 308.5 um2; 7,380 of 7,380 pins with an access point |
+| Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS (finish stage, func); sign-off running |
+| Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / - / +6.2 ps at SS / TT / FF (finish stage, func); sign-off running |
+| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | tree stage: skew 56.5 / 52.6 / 46.1 ps, insertion 340.3 / 352.2 / 335.6 ps, means +16.1 / -12.2 ps (SS); routed figures from the clock report, running |
+| Outline | 3:2 at 53.5 % to 54.5 %, die at most 51,500 um2 | 272.16 x 181.44 um, 54.16 % | 275.40 x 183.60 um (50,563 um2), 54.50 % (54.499 %, inside by 1 um2 of cells) |
+| Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck running |
+| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | sign-off running |
+| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | 328 spare flip-flops on no chain (scan stage, chain check); flush of the final netlist running |
+| Crossings | every path between the clocks timed | every pair at its single-cycle relation | crossing report running |
+| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | finish stage: 0 slew, capacitance or fanout misses at SS and FF; sign-off running |
+| Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | sign-off running |
+| SLVT share | 28 % or less | 1.42 % | own check running |
+| Layout digest | a rebuild matches the release | - | `runs/layout_digest.txt` from V08; no rebuild compared yet |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | running |
 
 ## Hand-off views
 
 `make views` builds these from the final routed database into
 `build/flow/farnham_dfe/`. The integration notes say how to use each. The
 views of release 1.0 are those that run V06 built; `make views THREADS=11`
-at `v1.0` builds them from the committed files, a rebuild that has not been
-repeated outside V06.
+at 92cf0a6 builds them from the committed files. Run V08 built the views of
+the release 1.1 base, which is not yet released.
 
 | View | Path |
 |---|---|
@@ -96,45 +107,66 @@ repeated outside V06.
 
 ## Closed and open
 
-Closed: the specification and its review table, the reference model, the
-full-size RTL at ENGINES = 54, the self-checking bench, the four-state reset
-simulation, the constraints of both modes, scan stitching with its flush
-test, the gated clock root, the designed clock distribution and its two
-reviews, the power grid with M7 straps, slew and capacitance repair after
-global route, the ECO stage on the routed design, the utilization check held
-to 53.5 % to 54.5 %, the latency-match and crossing reports, the hand-off
-views built without editing Liberty text, the pin order tables and the
-integration notes. Since V05, shown in V06: the RTL gives synthesis no
-identical registers to merge, so the RTL comparison passes on the routed
-design (commit c11443d, runs T02 to T05), and the scan enable tree has one
-buffer at the centre of its top level, so its slew misses are gone (commit
-f3f198c). `signoff/pending` is empty. Release 1.0 (92cf0a6, `v1.0`) passed
-the release run V07.
+Closed in release 1.0 (92cf0a6, runs V06 and V07): the specification and its
+review table, the reference model, the full-size RTL at ENGINES = 54, the
+self-checking bench, the four-state reset simulation, the constraints of
+both modes, scan stitching with its flush test, the gated clock root, the
+designed clock distribution, the power grid with M7 straps, the ECO stage,
+the utilization, latency-match and crossing reports, the hand-off views,
+the pin order tables and the integration notes.
+
+Done towards release 1.1, each shown in run V08 unless named otherwise:
+
+* Spare islands: the specification's section 13 (islands, places, entry
+  through the flow with the trial T06, use in metal, reserve), review rows
+  S1 to S8, the spares stage (82 islands, 2,460 cells, fixed and
+  do-not-touch), die sizing that counts them, spare flip-flops as a class of
+  their own in the scan stage, chain check, flush and clock report, the
+  cell report's spare class, pin access of every spare pin (7,380 of 7,380),
+  the generated island table `doc/spare_islands.rst`, the islands in the
+  layout picture, and self-tests of each new check on damaged copies.
+* History RAM write data: a multiplexer per RAM, each half word on its own
+  select copy (465123e); setup at SS rose from +9.1 to +62.1 ps in the
+  finish stage. Review row L5 is closed by its fix: the register-to-RAM
+  budget takes off the RAMs' 45 ps and is 813 ps (specification, section 9).
+* The route and finish stages time one corner a session
+  (`flow/timing_report.tcl`); on V06's final database they read what
+  sign-off reads (+9.1 ps setup, +14.8 / +2.3 ps hold at SS / FF).
+* The latency budget of the specification's section 8.2.3 is derived for
+  V08's die of 664 rows (within 2 ps of the last derivation).
+* The layout digest (`scripts/layout_digest.tcl`), its own check, and V08's
+  digest in `runs/layout_digest.txt`.
+* The releases table and the rebuild of release 1.0 above; `signoff/pending`
+  is empty.
 
 Open:
 
-* The review's findings L1 and L4 stand without the fixes planned for them
-  (the routed trees of V05 and V06 meet the limits that they put at risk),
-  and L5 is open, in `doc/design_review.rst`.
-* Setup at SS is +9.1 ps (V06; V05 +47.0 ps) on a path from the reorder
-  buffer's group select to a history RAM's write data. The data path takes
-  816.8 ps of the specification's 818 ps register-to-RAM budget, mostly in
-  the select's fanout and a 29 fF net; the RAM's clock is 37.3 ps early
-  against the register, within the budget's 40 ps (record of V06). It meets
-  the limit on the RAM's typical-only view, so it is an estimate with
-  little margin.
-* The flow's route and finish stages time SS and FF in one session, where
-  the generated clocks mix the corners' latencies: on V06's final database
-  their summary reads -131.3 ps of hold at FF where sign-off, one corner a
-  session, reads +2.3 ps (record of V06). The summary now says so; those
-  stages still time two corners together.
-* The clock latency budget of the specification's section 8.2.3 is derived
-  for V05's die (271.35 x 180.90 um). V06's die, sized from the new RTL's
-  synthesis, is 0.3 % wider and taller, and the budget was not derived
-  again for it.
-* The kit's deck runs on 107 of the die's 532 windows, as sign-off draws
-  them. Two more draws (seeds 2 and 3, runs D01 and D02) passed too, so at
-  most 321 windows have been checked; the rest were not.
+* Release 1.1 is not made and not signed off. V08's sign-off and own checks
+  had not ended when this was written. The release run, a clean
+  `make signoff THREADS=11 SIGNOFF_ARGS=--release` at the release commit
+  alone on the machine, is also the second clean rebuild that the digest
+  check must hold to V08's digest; neither has run. A build at main runs
+  again from the tree stage, whose input `signoff/pending` changed after
+  72816f3.
+* Utilization is 54.499 % in V08, inside 54.5 % by 1 um2 of cells. The die
+  is sized for 7 % of growth and the reserve's hold margins brought 9.0 %
+  (8,126 hold buffers against V06's 4,226). Sizing for 9 % would give
+  54.0 %; it changes the floorplan and every later stage, so it was left
+  for the next run.
+* Review rows L1 and L4 stand without their planned fixes; V08's routed
+  clock figures are to show whether the limits they protect hold with
+  margin.
+* The nearest ungated clk_q leaf is up to 181 um from an island (clk_q has
+  few ungated leaves), so a spare clk_q register would need a long clock
+  wire (island table).
+* The route stage's shift-mode session (`flow/grt_shift.tcl`) still loads SS
+  and FF together. Shift mode has no generated clock with timed paths, so
+  its figures agree with one corner a session to 0.2 ps on V06's database.
+* The self-test of the clock report expects PASS on the tree database, where
+  placement parasitics read 480 ps of insertion on V06's tree; it was seen
+  to report WRONG there and was not looked into.
+* The kit's deck has seen at most 321 of 532 windows of release 1.0, and
+  V08's draw is in its sign-off run.
 
 ## Tools
 
@@ -161,6 +193,7 @@ netlist (`make scan-flush`) and the four-state simulation of the RTL and the
 synthesized netlist (`make four-state`).
 
 `make` rebuilds every result from the committed files into `build/`, through
+the spare islands (`make spares`, between the floorplan and the power grid),
 the clock distribution (`make cts`, which stops on a tree that misses its
 targets unless the miss stands in `signoff/pending`), routing (`make grt`,
 `make route`), the final database, netlist and SPEF (`make finish`), the GDS
@@ -168,7 +201,11 @@ targets unless the miss stands in `signoff/pending`), routing (`make grt`,
 kit's deck on the power grid alone, and `make selftest-checks` shows each
 own check failing on a damaged copy. `make signoff` runs the full sign-off
 and then `scripts/own_checks.sh`: the flush and four-state simulations on the
-final netlist, the SLVT share, the utilization, the keep-out, the clock
-report (the latency-match report) and the crossing report at SS and FF. A
-failed own check whose key stands in `signoff/pending` is reported as a
-listed miss.
+final netlist, the SLVT share, the utilization, the keep-out, the layout
+digest against `runs/layout_digest.txt`, the pin access of every spare pin,
+the clock report (the latency-match report) and the crossing report at SS
+and FF. A failed own check whose key stands in `signoff/pending` is reported
+as a listed miss. `make digest` writes the layout digest of the final
+database, `make spare-access` reports the spare pins' access points, and
+`make island-table` writes the generated island table
+`doc/spare_islands.rst`.
