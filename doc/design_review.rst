@@ -214,11 +214,11 @@ L4   One tap drive size moves a mean by only   minor     Not fixed: the divided 
      late divided domain 26 to 40 ps back.               stay within 40 ps without a second step   -20.2 ps, V06: +21.7 / -12.2
                                                          (V05, V06), and the clock report fails    ps at SS)
                                                          on a miss.
-L5   RAM clock pins arrive up to 44.6 ps       minor     Open: the row still takes off 40 ps. On   sign-off setup at the RAM
-     before the latest clk_f register, so the            V06's worst setup path the history RAM's  inputs (V06: +9.1 ps at SS,
-     register-to-RAM budget is 813 ps, not               clock is 37.3 ps early against its        an estimate)
-     818.                                                launching register after reconvergence
-                                                         credit; other pairs were not measured.
+L5   RAM clock pins arrive up to 44.6 ps       minor     Closed by its fix: the row takes off 45    sign-off setup of run V08:
+     before the latest clk_f register, so the            ps, a budget of 813 ps (Specification,    +62.1 ps at SS, no RAM input
+     register-to-RAM budget is 813 ps, not               section 9), and each history RAM has its  among the listed paths (V06:
+     818.                                                own write-data multiplexer and select     +9.1 ps at a RAM input, an
+                                                         copies, so the path no longer binds.      estimate)
 L6   Crossings between domains that share      minor     Hold repair after the tree covers them    hold slack at SS, TT and FF at
      only the test mux need about 50 ps of               (clk_q to clk_h and clk_f to clk_h        sign-off
      hold delay at FF, not 35.                           classes in the C12 record).

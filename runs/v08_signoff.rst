@@ -120,3 +120,45 @@ was sized for 7 % of growth from the scan netlist, and the routed cells grew
 by 9.0 %, the rest of the hold buffers of the reserve's margins. The next
 die should be sized for 9 % of growth, which gives 54.0 % at this cell area
 on about 51,100 um2, within the ceiling of 51,500 um2.
+
+6  Sign-off
+===========
+
+Sign-off (``signoff run`` with ``--record``, both modes, SS, TT and FF)
+ended as below::
+
+    SIGNOFF PASS farnham_dfe: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+    figures: bench_symbols_per_clk_f=25 synth_cells=1.214e+05
+    die_area_um2=50563 core_area_um2=48599 cell_area_um2=20335
+    wire_length_um=9.3122e+05 power_mw=115.15 period_ns=0.94118
+    setup_slack_ns=0.062087 hold_slack_ns=0.006214 timed_endpoints=1.0462e+05
+    exceptions=11 excepted_endpoints=8 max_delays_ns=10.941
+
+The worst slack of each mode and corner, read from sign-off's path reports,
+is listed below against the reserve of a metal-only change (+25 ps of setup
+at SS, +5 ps of hold at every corner).
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +62.1       +17.2
+func   TT      +316.1      +15.3
+func   FF      +396.8      +6.2
+shift  SS      +7,111.8    +30.5
+shift  TT      +7,238.1    +15.3
+shift  FF      +7,303.9    +6.2
+=====  ======  ==========  =========
+
+The reserve is met at every corner. The worst setup path runs from
+``u_link_statistics.increment_mark_reg`` to ``u_link_statistics.lower[79]_reg``,
+no longer to a history RAM, and no RAM input is among the 22 paths that the
+report lists, so the slack of the RAM write data itself was not read. The
+worst hold path at FF ends at ``groups[1].u_engine_group.res_data[108]_reg``.
+Other items: static IR drop 2.38 % on VDD and 2.23 % on VSS, power
+115.1 mW at TT (both estimates, the RAMs' power from the specification),
+worst slew 286.8 ps of 320 ps, worst capacitance 19.7 of 23.0 fF, clock
+slew 49.5 ps at TT, the deck clean on 107 of 532 windows as sign-off draws
+them, and the RTL comparison passing with 16 of 78,000 compare points (the
+statistics counters) on random cycles, as in V06. runs/signoff.csv holds this
+run's figures, written by ``--record``.

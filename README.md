@@ -62,8 +62,9 @@ The targets are listed below with release 1.0's results (run V06, judged
 again with the release bars in V07) and those of run V08, the first build of
 release 1.1 (record `runs/v08_signoff.rst`). V08's stages were built with
 the stage inputs of commit 72816f3. Figures that rest on the RAMs'
-typical-only timing views are estimates. Where V08's column says "sign-off
-running", the figure comes from sign-off and is not in yet.
+typical-only timing views are estimates. Where V08's column says "own
+check running", the figure comes from an own check that had not ended when
+this was written.
 
 | Target | Specification | Release 1.0 (V06) | V08 |
 |---|---|---|---|
@@ -71,19 +72,19 @@ running", the figure comes from sign-off and is not in yet.
 | Bench, coverage, mutants | every run; 90 % lines and branches; 26 of 30, 14 of 20 | 11 of 11; 98.3 %, 98.5 %; 27 of 30, 19 of 20 | the same (B06, on the RTL of 465123e) |
 | Cells | about 117,000 at synthesis | 119,623; 129,622 routed | 121,405; 137,718 routed, of them 2,079 tree, 8,126 hold, 1,829 repair buffers and 2,460 spare cells |
 | Spare islands | 82 islands of about 28 cells, every pin reachable | - | 82 islands of 30 cells, 308.5 um2; 7,380 of 7,380 pins with an access point |
-| Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS (finish stage, func); sign-off running |
-| Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / - / +6.2 ps at SS / TT / FF (finish stage, func); sign-off running |
-| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | tree stage: skew 56.5 / 52.6 / 46.1 ps, insertion 340.3 / 352.2 / 335.6 ps, means +16.1 / -12.2 ps (SS); routed figures from the clock report, running |
+| Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS, worst of both modes, on the link statistics (sign-off) |
+| Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / +15.3 / +6.2 ps at SS / TT / FF (func), +30.5 / +15.3 / +6.2 ps (shift); reserve met |
+| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | tree stage: skew 56.5 / 52.6 / 46.1 ps, insertion 340.3 / 352.2 / 335.6 ps, means +16.1 / -12.2 ps (SS); routed figures: own check running |
 | Outline | 3:2 at 53.5 % to 54.5 %, die at most 51,500 um2 | 272.16 x 181.44 um, 54.16 % | 275.40 x 183.60 um (50,563 um2), 54.50 % (54.499 %, inside by 1 um2 of cells) |
-| Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck running |
-| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | sign-off running |
-| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | 328 spare flip-flops on no chain (scan stage, chain check); flush of the final netlist running |
-| Crossings | every path between the clocks timed | every pair at its single-cycle relation | crossing report running |
-| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | finish stage: 0 slew, capacitance or fanout misses at SS and FF; sign-off running |
-| Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | sign-off running |
+| Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck 0 markers beyond the stock-block rules (107 of 532 windows) |
+| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | passes with scan_en and test_mode at 0; 16 of 78,000 compare points on random cycles |
+| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | 328 spare flip-flops on no chain (scan stage, chain check); flush of the final netlist: own check running |
+| Crossings | every path between the clocks timed | every pair at its single-cycle relation | own check running |
+| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | pass: worst slew 286.8 ps, capacitance 19.7 of 23.0 fF; clock slew 49.5 ps at TT |
+| Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | 2.38 / 2.23 % (estimate), 115.1 mW at TT (estimate) |
 | SLVT share | 28 % or less | 1.42 % | own check running |
 | Layout digest | a rebuild matches the release | - | `runs/layout_digest.txt` from V08; no rebuild compared yet |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | running |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 28 passed (with --record, not the release bars) |
 
 ## Hand-off views
 
@@ -141,8 +142,9 @@ Done towards release 1.1, each shown in run V08 unless named otherwise:
 
 Open:
 
-* Release 1.1 is not made and not signed off. V08's sign-off and own checks
-  had not ended when this was written. The release run, a clean
+* Release 1.1 is not made and not signed off. V08 ended in SIGNOFF PASS
+  (28 passed) at the stage inputs of 72816f3; its own checks had not ended
+  when this was written. The release run, a clean
   `make signoff THREADS=11 SIGNOFF_ARGS=--release` at the release commit
   alone on the machine, is also the second clean rebuild that the digest
   check must hold to V08's digest; neither has run. A build at main runs
