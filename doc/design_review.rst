@@ -214,7 +214,7 @@ L4   One tap drive size moves a mean by only   minor     Not fixed: the divided 
      late divided domain 26 to 40 ps back.               stay within 40 ps without a second step   -20.2 ps, V06: +21.7 / -12.2
                                                          (V05, V06), and the clock report fails    ps at SS)
                                                          on a miss.
-L5   RAM clock pins arrive up to 44.6 ps       minor     Closed by its fix: the row takes off 45    sign-off setup of run V08:
+L5   RAM clock pins arrive up to 44.6 ps       minor     Closed by its fix: the row takes off 45   sign-off setup of run V08:
      before the latest clk_f register, so the            ps, a budget of 813 ps (Specification,    +62.1 ps at SS, no RAM input
      register-to-RAM budget is 813 ps, not               section 9), and each history RAM has its  among the listed paths (V06:
      818.                                                own write-data multiplexer and select     +9.1 ps at a RAM input, an
