@@ -255,20 +255,8 @@ if {[catch {
     }
   }
 
-  # A spare flip-flop's clock pin is tied low by its own island, so it is
-  # no sink. It is counted apart, and any other pin without a clock fails.
-  proc tied_spare_clock {pin} {
-    if {![regexp {^(spare_.*)_flop_[0-9]+/CLK$} [get_full_name $pin] -> island]} {
-      return 0
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set cell [get_cells -of_objects $driver]
-      return [expr {[string match TIELO* [get_property $cell ref_name]]
-        && [string match ${island}_tie_* [get_full_name $cell]]}]
-    }
-    return 0
-  }
+  # A spare flip-flop's clock pin, tied low by its own island, is no sink.
+  # It is counted apart, and any other pin without a clock fails.
   set spare_clocks 0
 
   set sinks      [dict create]

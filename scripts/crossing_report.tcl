@@ -378,6 +378,7 @@ if {[catch {
   tee -quiet -variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
   set untimed {}
   set bounded {}
+  set spare_clocks 0
   set clock_sources {}
   foreach clock [all_clocks] {
     lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
@@ -394,7 +395,12 @@ if {[catch {
     } elseif {[regexp {^\s+(\S+)$} $line -> name] && $section ne ""} {
       set name [string map {\\ {}} $name]
       if {$section eq "unclocked"} {
-        lappend untimed "$name (register clock pin without a clock)"
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1 && [tied_spare_clock $pin]} {
+          incr spare_clocks
+        } else {
+          lappend untimed "$name (register clock pin without a clock)"
+        }
       } elseif {$name in $clock_sources} {
         note "untimed endpoint $name: the source pin of a clock"
       } else {
@@ -416,6 +422,7 @@ if {[catch {
   foreach name $bounded {
     note "untimed endpoint $name: no clock, bounded by a maximum delay"
   }
+  note "spare flip-flop clocks tied low in their islands, left out: $spare_clocks"
   note "unconstrained endpoints: [llength $untimed]"
   if {[llength $untimed] > 0} {
     foreach name [lrange $untimed 0 9] {
