@@ -197,23 +197,23 @@ routed runs.
 ===  ========================================  ========  ========================================  ==============================
 ID   Failing case                              Severity  Fix, or reason for none                   Covered by
 ===  ========================================  ========  ========================================  ==============================
-L1   The rules allow a gate-level cell 81.5    serious   Not fixed in the rules. The routed        clock report at the tree stage
-     um from its tap and a functional gate's             trees stay inside the limit: clk_f        and on the routed design (V05:
-     local root net of 78 um with 7 to 14                insertion 322.2 ps (V05) and 321.2 ps     322.2 ps, V06: 321.2 ps at SS)
-     leaves, which puts the latest clk_f                 (V06) at SS, and the tree stage stops
-     register at 344 to 357 ps at SS.                    on a tree that misses it. The bound for
-                                                         functional gates was not added.
+L1   The rules allow a gate-level cell 81.5    serious   Closed by run, not by the planned fix:    clock report on the routed
+     um from its tap and a functional gate's             the bound for functional gates was not    design: V08 324.7 ps at SS
+     local root net of 78 um with 7 to 14                added to the rules. The routed trees      (V06 321.2, V05 322.2)
+     leaves, which puts the latest clk_f                 stay inside the limit with margin, and
+     register at 344 to 357 ps at SS.                    the tree stage stops on a tree that
+                                                         misses it.
 L2   Insertion is counted without OCV, and     serious   None. The customer's insertion limits     Specification, section 8.5
      C12's 335.8 ps is 352.6 ps with a 5 %               are judged on the late arrival without
      late derate.                                        derates, as the clock report states.
 L3   Section 8.2.2 says both that tap nets     minor     The text now says that every clock net    clock report at the tree stage
      take M6's RC and that nets driving gate-            is estimated at M6's RC, leaves
      level cells take the signal RC.                     included, as the stage does.
-L4   One tap drive size moves a mean by only   minor     Not fixed: the divided domains were not   clock report means on the
-     2 to 5 ps, so one step cannot pull a                made early by design. The routed means    routed design (V05: +18.6 /
-     late divided domain 26 to 40 ps back.               stay within 40 ps without a second step   -20.2 ps, V06: +21.7 / -12.2
-                                                         (V05, V06), and the clock report fails    ps at SS)
-                                                         on a miss.
+L4   One tap drive size moves a mean by only   minor     Closed by run, not by the planned fix:    clock report means on the
+     2 to 5 ps, so one step cannot pull a                the divided domains were not made early   routed design (V08: +16.2 /
+     late divided domain 26 to 40 ps back.               by design. The routed means stay well     -10.2 ps at SS, V06: +21.7 /
+                                                         within 40 ps without a second step, and   -12.2 ps)
+                                                         the clock report fails on a miss.
 L5   RAM clock pins arrive up to 44.6 ps       minor     Closed by its fix: the row takes off 45   sign-off setup of run V08:
      before the latest clk_f register, so the            ps, a budget of 813 ps (Specification,    +62.1 ps at SS, no RAM input
      register-to-RAM budget is 813 ps, not               section 9), and each history RAM has its  among the listed paths (V06:

@@ -162,3 +162,50 @@ slew 49.5 ps at TT, the deck clean on 107 of 532 windows as sign-off draws
 them, and the RTL comparison passing with 16 of 78,000 compare points (the
 statistics counters) on random cycles, as in V06. runs/signoff.csv holds this
 run's figures, written by ``--record``.
+
+7  Own checks
+=============
+
+``scripts/own_checks.sh`` passed 8 of 9 and failed the crossing report::
+
+    scan_flush     PASS          276 s
+    four_state     PASS          171 s
+    vt_share       PASS            8 s
+    utilization    PASS            7 s
+    keepout        PASS           34 s
+    digest         PASS           11 s
+    spare_access   PASS          135 s
+    clock_report   PASS          250 s
+    crossing_report FAIL          287 s
+    own checks: 8 passed, 0 listed misses, 1 failed
+
+The crossing report counted the 328 spare flip-flops' clock pins as
+unconstrained endpoints ("FAIL: SS: 328 unconstrained endpoints, first
+spare_config_0_flop_0/CLK"), where the clock report and the placement
+stage already count a clock pin tied low by its own island apart. The
+procedure that recognizes such a pin moved to ``scripts/check_common.tcl``
+and the crossing report uses it too. Run again on V08's final database, the
+crossing report passed (328 spare clocks left out, every pair of clk_f,
+clk_h and clk_q timed at its single-cycle relation, no multicycle path)
+and the clock report gave the same figures. The case of a pin without a
+clock outside an island was not run again after the change. The digest
+check compared V08's final database with the digest written from it, so it
+shows only that the check runs; a second build is still to be compared.
+
+The flush passed on all 16 chains (796 to 1,810 flip-flops) with the 328
+spare flip-flops in no chain, the SLVT share is 1.36 % of cells, and the
+routed clock report at SS and FF read::
+
+    corner  clock       sinks  RAMs     mean    skew insertion    mean-f
+    SS      clk_f        3663    10    302.3    48.9     324.7       0.0
+    SS      clk_h       20902     8    318.6    54.5     342.1      16.2
+    SS      clk_q         796     0    292.1    48.2     322.7     -10.2
+    SS      clk_q_out       1     0    346.7       -     346.7         -
+    FF      clk_f        3663    10    204.1    36.4     221.7       0.0
+    FF      clk_h       20902     8    217.4    43.1     238.8      13.3
+    FF      clk_q         796     0    196.0    39.2     221.9      -8.1
+    FF      clk_q_out       1     0    198.3       -     198.3         -
+
+clk_f's insertion is 25.3 ps inside its 350 ps limit (review row L1) and
+the divided means lie 16.2 and 10.2 ps from clk_f's, at least 23.8 ps
+inside the 40 ps limit (row L4).

@@ -62,9 +62,7 @@ The targets are listed below with release 1.0's results (run V06, judged
 again with the release bars in V07) and those of run V08, the first build of
 release 1.1 (record `runs/v08_signoff.rst`). V08's stages were built with
 the stage inputs of commit 72816f3. Figures that rest on the RAMs'
-typical-only timing views are estimates. Where V08's column says "own
-check running", the figure comes from an own check that had not ended when
-this was written.
+typical-only timing views are estimates.
 
 | Target | Specification | Release 1.0 (V06) | V08 |
 |---|---|---|---|
@@ -74,15 +72,15 @@ this was written.
 | Spare islands | 82 islands of about 28 cells, every pin reachable | - | 82 islands of 30 cells, 308.5 um2; 7,380 of 7,380 pins with an access point |
 | Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS, worst of both modes, on the link statistics (sign-off) |
 | Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / +15.3 / +6.2 ps at SS / TT / FF (func), +30.5 / +15.3 / +6.2 ps (shift); reserve met |
-| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | tree stage: skew 56.5 / 52.6 / 46.1 ps, insertion 340.3 / 352.2 / 335.6 ps, means +16.1 / -12.2 ps (SS); routed figures: own check running |
+| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | routed, extracted: skew 48.9 / 54.5 / 48.2 ps, insertion 324.7 / 342.1 / 322.7 ps, means +16.2 / -10.2 ps at SS |
 | Outline | 3:2 at 53.5 % to 54.5 %, die at most 51,500 um2 | 272.16 x 181.44 um, 54.16 % | 275.40 x 183.60 um (50,563 um2), 54.50 % (54.499 %, inside by 1 um2 of cells) |
 | Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck 0 markers beyond the stock-block rules (107 of 532 windows) |
 | RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | passes with scan_en and test_mode at 0; 16 of 78,000 compare points on random cycles |
-| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | 328 spare flip-flops on no chain (scan stage, chain check); flush of the final netlist: own check running |
-| Crossings | every path between the clocks timed | every pair at its single-cycle relation | own check running |
+| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | flush passes on every chain of the final netlist (796 to 1,810 flip-flops); 328 spare flip-flops on no chain |
+| Crossings | every path between the clocks timed | every pair at its single-cycle relation, after the report learnt to leave out spare clocks (see Open) |
 | Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | pass: worst slew 286.8 ps, capacitance 19.7 of 23.0 fF; clock slew 49.5 ps at TT |
 | Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | 2.38 / 2.23 % (estimate), 115.1 mW at TT (estimate) |
-| SLVT share | 28 % or less | 1.42 % | own check running |
+| SLVT share | 28 % or less | 1.36 % |
 | Layout digest | a rebuild matches the release | - | `runs/layout_digest.txt` from V08; no rebuild compared yet |
 | Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 28 passed (with --record, not the release bars) |
 
@@ -143,21 +141,24 @@ Done towards release 1.1, each shown in run V08 unless named otherwise:
 Open:
 
 * Release 1.1 is not made and not signed off. V08 ended in SIGNOFF PASS
-  (28 passed) at the stage inputs of 72816f3; its own checks had not ended
-  when this was written. The release run, a clean
+  (28 passed) at the stage inputs of 72816f3, and its own checks passed 8
+  of 9. The crossing report failed on the 328 spare clock pins, which it
+  counted as unconstrained; it now leaves them out as the clock report
+  does, and passed when run again on V08's database, but not inside a
+  `make signoff`. The release run, a clean
   `make signoff THREADS=11 SIGNOFF_ARGS=--release` at the release commit
   alone on the machine, is also the second clean rebuild that the digest
   check must hold to V08's digest; neither has run. A build at main runs
-  again from the tree stage, whose input `signoff/pending` changed after
-  72816f3.
+  again from the tree stage, whose inputs `signoff/pending` and the clock
+  report's scripts changed after 72816f3.
 * Utilization is 54.499 % in V08, inside 54.5 % by 1 um2 of cells. The die
   is sized for 7 % of growth and the reserve's hold margins brought 9.0 %
   (8,126 hold buffers against V06's 4,226). Sizing for 9 % would give
   54.0 %; it changes the floorplan and every later stage, so it was left
   for the next run.
-* Review rows L1 and L4 stand without their planned fixes; V08's routed
-  clock figures are to show whether the limits they protect hold with
-  margin.
+* Review rows L1 and L4 are closed by run V08, not by their planned
+  fixes: clk_f's routed insertion is 324.7 ps against 350 ps, and the
+  divided means lie within 16.2 ps of clk_f's against 40 ps.
 * The nearest ungated clk_q leaf is up to 181 um from an island (clk_q has
   few ungated leaves), so a spare clk_q register would need a long clock
   wire (island table).
