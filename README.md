@@ -29,7 +29,7 @@ below with the run that signed each off.
 | Release | Commit | Run | Verdict | Main figures |
 |---|---|---|---|---|
 | 1.0 | 92cf0a6 | V07, the release bars on the databases of V06 | SIGNOFF PASS, 29 passed; own checks 7 of 7 | setup +9.1 ps at SS (estimate), hold +2.3 ps at FF, 129,622 cells, die 272.16 x 181.44 um at 54.16 % |
-| 1.1 | not made | V08, see below | not signed off | see the targets table |
+| 1.1 | not made | V08, a build of the release 1.1 base (not the release run) | SIGNOFF PASS, 28 passed, without the release bars; own checks 8 of 9 in the run, the crossing report passing after its fix | setup +62.1 ps at SS, hold +6.2 ps at FF, 137,718 cells with 2,460 spares, die 275.40 x 183.60 um at 54.50 % |
 
 Release 1.0 is rebuilt from its commit in a clean clone, alone on the
 machine:
@@ -44,9 +44,10 @@ make signoff THREADS=11 SIGNOFF_ARGS=--release
 On 15 cores this takes about 5 hours, with a peak of 26 GB in detailed
 routing, so no other route may run beside it (run X01 ran out of memory
 beside one). A stage runs again only where the content of its inputs
-differs, and a layout repeats only at the thread count that it was built
-with, which is 11 for release 1.0 and run V08. Earlier records name a tag `v1.0`.
-Tags do not reach the repository, so the commit names the release.
+differs. The thread count is kept at 11, as in release 1.0 and run V08,
+because a run is only known to repeat at a fixed count. Earlier records
+name a tag `v1.0`. Tags do not reach the repository, so the commit names the
+release.
 
 Release 1.1 makes the base ready for a change in metal only: 82 spare
 islands of 30 cells are placed and fixed before global placement
