@@ -184,16 +184,13 @@ proc read_corner_design {corner sdc_file} {
 # Spare flip-flops
 # ----------------------------------------------------------------------------
 # True for the clock pin of a spare flip-flop that a tie-low cell of its own
-# island drives. Such a register has no clock until a metal change uses it.
+# island drives (tied_in_island of flow/platform.tcl, which
+# read_corner_design sources). Such a register has no clock until a metal
+# change uses it.
 proc tied_spare_clock {pin} {
-  if {![regexp {^(spare_.*)_flop_[0-9]+/CLK$} [get_full_name $pin] -> island]} {
+  if {![regexp {^(spare_[^/]*_flop_[0-9]+)/CLK$} [get_full_name $pin] -> name]} {
     return 0
   }
-  set net [get_nets -quiet -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    return [expr {[string match TIELO* [get_property $cell ref_name]]
-      && [string match ${island}_tie_* [get_full_name $cell]]}]
-  }
-  return 0
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst ne "NULL" && [tied_in_island $inst CLK]}]
 }
