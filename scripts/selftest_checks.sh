@@ -18,7 +18,9 @@ clock_expect=${CLOCK_EXPECT:-PASS}
 crossing_expect=${CROSSING_EXPECT:-PASS}
 sdc=${SDC:-constraints/func.sdc}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export CLOCK_LAYER=${CLOCK_LAYER:-}
+# The tree databases carry no routing, so their clock nets get the wire
+# parasitics of one layer, as the tree stage measures them (flow/cts.tcl).
+export CLOCK_LAYER=${CLOCK_LAYER:-M6}
 export THREADS=$threads
 
 openroad="openroad -no_init -no_splash -threads $threads -exit"
