@@ -71,4 +71,5 @@ B06  465123e     bench, mutants  -                               -         -    
 T06  none        spare entry     small netlist, see record       -         -          -         -               -                 t06_spare_entry.rst
 C13  none        FF hold repair  +0.3 / +207.9 / +31.2 (tree)    0         +3.0 FF    -         -               273.8 x 182.5 um  c13_spare_islands.rst
 V08  72816f3     sign-off        see record                      -         -          0         0 (router)      275.4 x 183.6 um  v08_signoff.rst
+K01  752a391     self-test       45 of 45 as expected, on V08    -         -          -         -               -                 k01_selftest.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

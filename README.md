@@ -138,6 +138,9 @@ Done towards release 1.1, each shown in run V08 unless named otherwise:
   digest in `runs/layout_digest.txt`.
 * The releases table and the rebuild of release 1.0 above; `signoff/pending`
   is empty.
+* The self-test (`make selftest-checks`) times the tree database's clock
+  wires as one M6 layer, as the tree stage does, and all 45 cases gave
+  their expected verdicts on V08's databases (run K01, 752a391).
 
 Open:
 
@@ -166,9 +169,9 @@ Open:
 * The route stage's shift-mode session (`flow/grt_shift.tcl`) still loads SS
   and FF together. Shift mode has no generated clock with timed paths, so
   its figures agree with one corner a session to 0.2 ps on V06's database.
-* The self-test of the clock report expects PASS on the tree database, where
-  placement parasitics read 480 ps of insertion on V06's tree; it was seen
-  to report WRONG there and was not looked into.
+* The pin access report's failure for a pin left without an access point
+  after the router ends was reached by no bad input in the self-test (run
+  K01); only its stop on such a pin was.
 * The kit's deck has seen at most 321 of 532 windows of release 1.0, and
   V08's draw is in its sign-off run.
 
