@@ -47,5 +47,8 @@ inside their limits.
 
 The pin access report fails through two paths: the router stopping on a
 pin without an access point, and a pin left without one after the router
-ends. The turned spare cells reach only the first. No bad input tried
-reaches the second.
+ends. The turned spare cells reach only the first. A copy of V08's final
+database with one spare cell's placement status set to none was also tried
+(two threads, 15 minutes): the router still gave all 7,380 spare pins an
+access point and the report passed, so that input reaches neither path.
+No bad input tried reaches the second.
