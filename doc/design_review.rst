@@ -257,10 +257,10 @@ S3   A spare flip-flop with its scan enable    serious   Spare flip-flops are a 
      would pull it into a chain.                         flush, and the chain check counts them.
                                                          Section 13.5 says how a used spare is
                                                          stitched in metal.
-S4   No database is committed, so a later      serious   A digest of every instance's master,      own check digest on the
-     change starts from the base as rebuilt.             place and orientation, fill included, is  release run and on a second
-     If a rebuild places one cell otherwise,             committed with its generator, and the     clean rebuild of the release
-     the new metal no longer fits the                    own check digest holds a rebuild to it.   commit
+S4   No database is committed, so a later      serious   A digest of every instance's master,      own check digest of run V09,
+     change starts from the base as rebuilt.             place and orientation, fill included, is  the second clean build of the
+     If a rebuild places one cell otherwise,             committed with its generator, and the     base, against V08's digest:
+     the new metal no longer fits the                    own check digest holds a rebuild to it.   equal in every record
      released base.
 S5   Most sinks sit below a functional clock   serious   The island table names, for each island,  island table
      gate or an ungated gate-level cell. A               the nearest ungated leaf net of each

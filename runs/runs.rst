@@ -71,5 +71,6 @@ B06  465123e     bench, mutants  -                               -         -    
 T06  none        spare entry     small netlist, see record       -         -          -         -               -                 t06_spare_entry.rst
 C13  none        FF hold repair  +0.3 / +207.9 / +31.2 (tree)    0         +3.0 FF    -         -               273.8 x 182.5 um  c13_spare_islands.rst
 V08  72816f3     sign-off        see record                      -         -          0         0 (router)      275.4 x 183.6 um  v08_signoff.rst
+V09  33d2a45     release, PASS   +62.1 (SS, all clocks)          0         +6.2 FF    0         0 (deck)        137,718 cells     v09_release.rst
 K01  752a391     self-test       45 of 45 as expected, on V08    -         -          -         -               -                 k01_selftest.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

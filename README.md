@@ -29,23 +29,25 @@ below with the run that signed each off.
 | Release | Commit | Run | Verdict | Main figures |
 |---|---|---|---|---|
 | 1.0 | 92cf0a6 | V07, the release bars on the databases of V06 | SIGNOFF PASS, 29 passed; own checks 7 of 7 | setup +9.1 ps at SS (estimate), hold +2.3 ps at FF, 129,622 cells, die 272.16 x 181.44 um at 54.16 % |
-| 1.1 | not made | V08, a build of the release 1.1 base (not the release run) | SIGNOFF PASS, 28 passed, without the release bars; own checks 8 of 9 in the run, the crossing report passing after its fix | setup +62.1 ps at SS, hold +6.2 ps at FF, 137,718 cells with 2,460 spares, die 275.40 x 183.60 um at 54.50 % |
+| 1.1 | 33d2a45 | V09, a clean build of 33d2a45 with the release bars, whose layout digest equals that of V08 | SIGNOFF PASS, 29 passed; own checks 9 of 9 | setup +62.1 ps at SS, hold +6.2 ps at FF (reserve met), 137,718 cells with 2,460 spares, die 275.40 x 183.60 um at 54.50 % |
 
-Release 1.0 is rebuilt from its commit in a clean clone, alone on the
-machine:
+A release is rebuilt from its commit in a clean clone, with no other route
+on the machine (92cf0a6 for release 1.0, 33d2a45 for release 1.1):
 
 ```
 git clone <repository> farnham-dfe
 cd farnham-dfe
-git checkout 92cf0a6
+git checkout 33d2a45
 make signoff THREADS=11 SIGNOFF_ARGS=--release
 ```
 
-On 15 cores this takes about 5 hours, with a peak of 26 GB in detailed
-routing, so no other route may run beside it (run X01 ran out of memory
-beside one). A stage runs again only where the content of its inputs
-differs. The thread count is kept at 11, as in release 1.0 and run V08,
-because a run is only known to repeat at a fixed count. Earlier records
+On 15 cores this took 5 h 08 min for release 1.0 and 5 h 26 min for release 1.1
+(run V09), with a peak of 25 to 26 GB in detailed routing, so no other
+route may run beside it (run X01 ran out of memory beside one). A stage
+runs again only where the content of its inputs differs. The thread count
+is kept at 11, as in both releases, because a run is only known to repeat
+at a fixed count. For release 1.1 the own check digest holds the rebuilt
+final database to `runs/layout_digest.txt`. Earlier records
 name a tag `v1.0`. Tags do not reach the repository, so the commit names the
 release.
 
@@ -60,12 +62,14 @@ derives the latency budget again for its die.
 ## Targets and results
 
 The targets are listed below with release 1.0's results (run V06, judged
-again with the release bars in V07) and those of run V08, the first build of
-release 1.1 (record `runs/v08_signoff.rst`). V08's stages were built with
-the stage inputs of commit 72816f3. Figures that rest on the RAMs'
-typical-only timing views are estimates.
+again with the release bars in V07) and release 1.1's (run V09, a clean
+build of commit 33d2a45 with the release bars, record
+`runs/v09_release.rst`). Every figure of V09 equals that of V08, the first
+build of release 1.1 at the stage inputs of 72816f3
+(`runs/v08_signoff.rst`), where a row names V08. Figures that rest on the
+RAMs' typical-only timing views are estimates.
 
-| Target | Specification | Release 1.0 (V06) | V08 |
+| Target | Specification | Release 1.0 (V06) | Release 1.1 (V09) |
 |---|---|---|---|
 | Throughput | 25 symbols per clk_f | 25.0 | 25.0 (B06) |
 | Bench, coverage, mutants | every run; 90 % lines and branches; 26 of 30, 14 of 20 | 11 of 11; 98.3 %, 98.5 %; 27 of 30, 19 of 20 | the same (B06, on the RTL of 465123e) |
@@ -78,20 +82,20 @@ typical-only timing views are estimates.
 | Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck 0 markers beyond the stock-block rules (107 of 532 windows) |
 | RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | passes with scan_en and test_mode at 0; 16 of 78,000 compare points on random cycles |
 | Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | flush passes on every chain of the final netlist (796 to 1,810 flip-flops); 328 spare flip-flops on no chain |
-| Crossings | every path between the clocks timed | every pair at its single-cycle relation, after the report learnt to leave out spare clocks (see Open) |
+| Crossings | every path between the clocks timed | every pair at its single-cycle relation | every pair at its single-cycle relation; 328 spare clocks, tied low, left out |
 | Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | pass: worst slew 286.8 ps, capacitance 19.7 of 23.0 fF; clock slew 49.5 ps at TT |
 | Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | 2.38 / 2.23 % (estimate), 115.1 mW at TT (estimate) |
-| SLVT share | 28 % or less | 1.36 % |
-| Layout digest | a rebuild matches the release | - | `runs/layout_digest.txt` from V08; no rebuild compared yet |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 28 passed (with --record, not the release bars) |
+| SLVT share | 28 % or less | 1.42 % of cells | 1.36 % of cells |
+| Layout digest | a rebuild matches the release | - | V09's final database matches V08's digest (`runs/layout_digest.txt`) in all 48 tiles, the master counts, die, core and rows |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 29 passed with the release bars; own checks 9 of 9 |
 
 ## Hand-off views
 
 `make views` builds these from the final routed database into
 `build/flow/farnham_dfe/`. The integration notes say how to use each. The
-views of release 1.0 are those that run V06 built; `make views THREADS=11`
-at 92cf0a6 builds them from the committed files. Run V08 built the views of
-the release 1.1 base, which is not yet released.
+views of release 1.0 are those that run V06 built, and those of release 1.1
+are those that run V09 built; `make views THREADS=11` at a release's commit
+builds them from the committed files.
 
 | View | Path |
 |---|---|
@@ -115,7 +119,8 @@ designed clock distribution, the power grid with M7 straps, the ECO stage,
 the utilization, latency-match and crossing reports, the hand-off views,
 the pin order tables and the integration notes.
 
-Done towards release 1.1, each shown in run V08 unless named otherwise:
+Closed in release 1.1 (33d2a45, runs V08 and V09), each shown in run V08
+and again in the release run V09 unless named otherwise:
 
 * Spare islands: the specification's section 13 (islands, places, entry
   through the flow with the trial T06, use in metal, reserve), review rows
@@ -135,31 +140,26 @@ Done towards release 1.1, each shown in run V08 unless named otherwise:
 * The latency budget of the specification's section 8.2.3 is derived for
   V08's die of 664 rows (within 2 ps of the last derivation).
 * The layout digest (`scripts/layout_digest.tcl`), its own check, and V08's
-  digest in `runs/layout_digest.txt`.
-* The releases table and the rebuild of release 1.0 above; `signoff/pending`
+  digest in `runs/layout_digest.txt`, which V09, the second clean build,
+  matched in every record (review row S4).
+* The crossing report leaves out the 328 spare clock pins that their
+  islands tie low, as the clock report does, and passed inside a
+  `make signoff` in V09.
+* The releases table and the rebuild of each release above; `signoff/pending`
   is empty.
-* The self-test (`make selftest-checks`) times the tree database's clock
-  wires as one M6 layer, as the tree stage does, and all 45 cases gave
-  their expected verdicts on V08's databases (run K01, 752a391).
+
+On main after release 1.1: the self-test (`make selftest-checks`) times the
+tree database's clock wires as one M6 layer, as the tree stage does, and
+all 45 cases gave their expected verdicts on V08's databases (run K01,
+752a391).
 
 Open:
 
-* Release 1.1 is not made and not signed off. V08 ended in SIGNOFF PASS
-  (28 passed) at the stage inputs of 72816f3, and its own checks passed 8
-  of 9. The crossing report failed on the 328 spare clock pins, which it
-  counted as unconstrained; it now leaves them out as the clock report
-  does, and passed when run again on V08's database, but not inside a
-  `make signoff`. The release run, a clean
-  `make signoff THREADS=11 SIGNOFF_ARGS=--release` at the release commit
-  alone on the machine, is also the second clean rebuild that the digest
-  check must hold to V08's digest; neither has run. A build at main runs
-  again from the tree stage, whose inputs `signoff/pending` and the clock
-  report's scripts changed after 72816f3.
-* Utilization is 54.499 % in V08, inside 54.5 % by 1 um2 of cells. The die
-  is sized for 7 % of growth and the reserve's hold margins brought 9.0 %
-  (8,126 hold buffers against V06's 4,226). Sizing for 9 % would give
-  54.0 %; it changes the floorplan and every later stage, so it was left
-  for the next run.
+* Utilization is 54.499 % in release 1.1 (V08 and V09), inside 54.5 % by
+  1 um2 of cells. The die is sized for 7 % of growth and the reserve's hold
+  margins brought 9.0 % (8,126 hold buffers against V06's 4,226). Sizing
+  for 9 % would give 54.0 %; it changes the floorplan and every later
+  stage, so it is left to a release that may move the base.
 * Review rows L1 and L4 are closed by run V08, not by their planned
   fixes: clk_f's routed insertion is 324.7 ps against 350 ps, and the
   divided means lie within 16.2 ps of clk_f's against 40 ps.
@@ -173,7 +173,7 @@ Open:
   after the router ends was reached by no bad input in the self-test (run
   K01); only its stop on such a pin was.
 * The kit's deck has seen at most 321 of 532 windows of release 1.0, and
-  V08's draw is in its sign-off run.
+  107 of 532 of release 1.1 (the same draw in V08 and V09).
 
 ## Tools
 
