@@ -7,7 +7,7 @@ Run K01: self-test of the own checks
 
 ``scripts/selftest_checks.sh`` at commit 752a391 ran on the databases of
 run V08 (placed, scan, tree and final), one thread, beside the release run
-V09's global and detailed route::
+V09's stages from placement into detailed route::
 
     THREADS=1 PLACED_ODB=.../4_place.odb TREE_ODB=.../5_cts.odb \
       ROUTED_ODB=.../final.odb scripts/selftest_checks.sh

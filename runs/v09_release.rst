@@ -13,7 +13,7 @@ sign-off with the release bars and the own checks ran. It is also the
 second clean build of the release 1.1 base after run V08 (stage inputs of
 72816f3), which the own check digest holds to V08's digest. No other route
 ran beside it. Beside it ran the self-test of the own checks (run K01, one
-thread, during global and detailed route), a pin access probe on a copy of
+thread, from the placement into detailed route), a pin access probe on a copy of
 V08's database (two threads, 15 minutes) and one landing check of main
 (``.ci/run``, four threads, 39 minutes, during detailed route). Figures at
 a RAM pin rest on typical-only views and are estimates.
