@@ -62,6 +62,8 @@ record that differs::
 
 So the second clean build placed every instance with the same master,
 location and orientation as V08, and the die, core and rows are the same.
+The layout picture of V08 (``runs/v08_layout.png``) therefore also shows
+release 1.1; no picture was drawn from V09.
 Review row S4 is closed by this run.
 
 4  Sign-off
