@@ -36,23 +36,23 @@ all: gds views
 # stored by its last good run. Each key takes in the key of the stage before
 # it, so file dates never matter and a fresh clone redoes nothing that it has.
 #   $(1) stage  $(2) stage before  $(3) input files  $(4) settings
-#   $(5) output  $(6) command
+#   $(5) output  $(6) command  $(7) folder of keys and logs, if not $(BUILD)
 define run_stage
-	@mkdir -p $(BUILD)/logs
-	@key=$$( { cat $(BUILD)/$(2).key 2>/dev/null; \
+	@mkdir -p $(or $(7),$(BUILD))/logs
+	@key=$$( { cat $(or $(7),$(BUILD))/$(2).key 2>/dev/null; \
 	           sha256sum $(3); echo '$(4)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ -f $(5) ] && [ "$$(cat $(BUILD)/$(1).key 2>/dev/null)" = "$$key" ]; then \
+	if [ -f $(5) ] && [ "$$(cat $(or $(7),$(BUILD))/$(1).key 2>/dev/null)" = "$$key" ]; then \
 	  echo "$(1): up to date"; \
 	else \
-	  rm -f $(BUILD)/$(1).key; \
-	  echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
-	  if ! $(6) > $(BUILD)/logs/$(1).log 2>&1; then \
-	    tail -n 40 $(BUILD)/logs/$(1).log; \
+	  rm -f $(or $(7),$(BUILD))/$(1).key; \
+	  echo "$(1): running, log in $(or $(7),$(BUILD))/logs/$(1).log"; \
+	  if ! $(6) > $(or $(7),$(BUILD))/logs/$(1).log 2>&1; then \
+	    tail -n 40 $(or $(7),$(BUILD))/logs/$(1).log; \
 	    echo "$(1): FAILED"; \
 	    exit 1; \
 	  fi; \
-	  grep -E '^$(1) +[0-9.]+ s' $(BUILD)/logs/$(1).log || true; \
-	  echo "$$key" > $(BUILD)/$(1).key; \
+	  grep -E '^$(1) +[0-9.]+ s' $(or $(7),$(BUILD))/logs/$(1).log || true; \
+	  echo "$$key" > $(or $(7),$(BUILD))/$(1).key; \
 	fi
 endef
 
@@ -153,17 +153,19 @@ finish: eco
 VIEW_SCRIPTS   := flow/views.tcl scripts/handoff_sdc.tcl scripts/check_lef.py scripts/check_views.tcl
 VIEW_TOLERANCE := 200
 
+views_command = { for corner in ss tt ff; do \
+	      BUILD_DIR=$(1) MODE=func CORNER=$$corner $(OPENROAD) scripts/handoff_sdc.tcl \
+	      && BUILD_DIR=$(1) MODE=shift CORNER=$$corner $(OPENROAD) scripts/handoff_sdc.tcl \
+	      && BUILD_DIR=$(1) CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	      && BUILD_DIR=$(1) CORNER=$$corner TOLERANCE=$(VIEW_TOLERANCE) sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl \
+	      || exit 1; \
+	    done \
+	    && python3 scripts/check_lef.py --lef $(1)/$(DESIGN).lef --def $(1)/final.def; }
+
 views: finish
 	$(call run_stage,views,finish,$(COMMON) flow/report.tcl $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(sort $(wildcard pins/*.pins)),,\
 	  $(BUILD)/$(DESIGN)_ff.lib,\
-	  { for corner in ss tt ff; do \
-	      MODE=func CORNER=$$corner $(OPENROAD) scripts/handoff_sdc.tcl \
-	      && MODE=shift CORNER=$$corner $(OPENROAD) scripts/handoff_sdc.tcl \
-	      && CORNER=$$corner $(OPENROAD) flow/views.tcl \
-	      && CORNER=$$corner TOLERANCE=$(VIEW_TOLERANCE) sta -no_init -no_splash -threads $(THREADS) -exit scripts/check_views.tcl \
-	      || exit 1; \
-	    done \
-	    && python3 scripts/check_lef.py --lef $(BUILD)/$(DESIGN).lef --def $(BUILD)/final.def; })
+	  $(call views_command,$(BUILD)))
 
 # The stream's technology file is written into the build folder, because
 # KLayout finds the LEF files relative to the DEF. The RAM models have no
@@ -174,15 +176,19 @@ GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
             $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram_256x128.lef
 CELL_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1)
+
+gds_command = env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
+	    -rd in_def=$(1)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	    -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
 gds: finish
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(BUILD)
+	$(call klayout_tech,$(BUILD))
 	$(call run_stage,gds,finish,$(FLOW_HOME)/util/def2stream.py,,\
 	  $(BUILD)/final.gds,\
-	  env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) \
-	    -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	    -rd out_file=$(BUILD)/final.gds -rd tech_file=$(BUILD)/klayout.lyt \
-	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	  $(call gds_command,$(BUILD)))
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -252,7 +258,127 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
 	  THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	  exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal-only change on the base
+# ----------------------------------------------------------------------------
+# The change is a patch that make applies to a copy of the sources. The
+# copy's vectors are generated again from its model, and the base's
+# sources and build stay as they are.
+ECO_PATCH   := eco/release_1_2.patch
+ECO_DIR     := build/eco
+ECO_SOURCE  := $(ECO_DIR)/source
+ECO_BUILD   := build/flow/$(DESIGN)_eco
+ECO_COPY    := design.json rtl macros tb model tests scripts flow constraints pins signoff runs
+ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
+
+.PHONY: eco-source eco-synth eco-test eco-edit eco-equiv
+eco-source:
+	$(call run_stage,eco_source,,$(ECO_PATCH) eco/design_json.py $(sort $(shell find $(ECO_COPY) -type f 2>/dev/null)),,\
+	  $(ECO_DIR)/design.json,\
+	  { rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) \
+	    && cp -r $(ECO_COPY) $(ECO_SOURCE)/ \
+	    && patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH) \
+	    && python3 $(ECO_SOURCE)/model/gen_vectors.py --engines $(ENGINES) \
+	    && python3 $(ECO_SOURCE)/model/gen_vectors.py --engines $(ENGINES) --check \
+	    && python3 eco/design_json.py $(ECO_SOURCE) --out $(ECO_DIR)/design.json; },$(ECO_BUILD))
+
+eco-test: eco-source
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants
+
+# The patched RTL synthesized again is the reference of the equivalence. Its
+# key takes the copy's RTL alone, so a change of a later stage's script does
+# not synthesize it again.
+eco-synth: eco-source
+	$(call run_stage,eco_synth,,$(addprefix $(ECO_SOURCE)/,flow/synth.tcl design.json) $(sort $(wildcard $(ECO_SOURCE)/rtl/* $(ECO_SOURCE)/macros/*)),ENGINES=$(ENGINES) $(FLOW_HOME),\
+	  $(ECO_BUILD)/1_synth.v,\
+	  ( cd $(ECO_SOURCE) && SYNTH_NETLIST=$(CURDIR)/$(ECO_BUILD)/1_synth.v \
+	    SYNTH_REPORTS=$(CURDIR)/$(ECO_BUILD)/synth SYNTH_THREADS=$(THREADS) yosys -c flow/synth.tcl ),$(ECO_BUILD))
+
+# The edit finds the nets by register names on the base's final database and
+# joins the chosen spares, leaving out spares whose output access point the
+# base's wiring covers. The nets that it changes must be the frozen
+# table's exceptions, and its netlist is proved equal to the patched RTL
+# before anything is routed.
+eco-edit: finish eco-synth
+	$(call run_stage,eco_edit,eco_synth,$(BUILD)/finish.key $(COMMON) flow/report.tcl flow/routing.tcl flow/eco_edit.tcl flow/eco_access.py scripts/spare_access.tcl scripts/check_common.tcl scripts/eco_wiring.py,,\
+	  $(ECO_BUILD)/1_edit.odb,\
+	  { env ODB=$(BUILD)/final.odb REPORT=$(ECO_BUILD)/spare_access.rpt POINTS=$(ECO_BUILD)/spare_points.tsv \
+	      $(OPENROAD) scripts/spare_access.tcl \
+	    && env BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) openroad -python -no_splash -threads $(THREADS) -exit flow/eco_access.py \
+	    && env BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) $(OPENROAD) flow/eco_edit.tcl; },$(ECO_BUILD))
+
+eco-equiv: eco-edit
+	$(call run_stage,eco_equiv,eco_edit,signoff/$(DESIGN)_eco.toml signoff/$(DESIGN).common.toml eco/frozen_except.py,,\
+	  $(ECO_BUILD)/equiv_edit/report.json,\
+	  { python3 eco/frozen_except.py --nets $(ECO_BUILD)/eco_nets.txt --config signoff/$(DESIGN)_eco.toml \
+	    && $(ECO_SIGNOFF) --only equiv -D odb=$(ECO_BUILD)/1_edit.odb --out $(ECO_BUILD)/equiv_edit; },$(ECO_BUILD))
+
+# Only the changed nets are routed, in a scratch session in which every
+# other net is held as a special net, and only their wiring is copied into
+# the edited database. The route waits for the equivalence but does not
+# take its key, so a new sign-off configuration does not route again. The finish stage then writes the ECO's final views
+# as it does the base's.
+.PHONY: eco-route eco-finish eco-views eco-gds eco-checks eco-signoff
+eco-route: eco-equiv
+	$(call run_stage,eco_route,eco_edit,$(COMMON) flow/report.tcl flow/routing.tcl flow/eco_wire.tcl flow/eco_route.tcl flow/eco_splice.py scripts/eco_wiring.py,,\
+	  $(ECO_BUILD)/3_splice.odb,\
+	  { env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_route.tcl \
+	    && env BUILD_DIR=$(ECO_BUILD) openroad -python -no_splash -threads $(THREADS) -exit flow/eco_splice.py; },$(ECO_BUILD))
+
+eco-finish: eco-route
+	$(call run_stage,eco_finish,eco_route,$(COMMON) flow/report.tcl flow/routing.tcl flow/finish.tcl flow/timing_report.tcl $(SDC) scripts/eco_wiring.py scripts/changed_paths.tcl eco/frozen_except.py signoff/$(DESIGN)_eco.toml,,\
+	  $(ECO_BUILD)/final.odb,\
+	  { ln -sf 3_splice.odb $(ECO_BUILD)/7_eco.odb \
+	    && env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/finish.tcl \
+	    && env BUILD_DIR=$(ECO_BUILD) STAGE=finish CORNER=ss $(OPENROAD) flow/timing_report.tcl \
+	    && env BUILD_DIR=$(ECO_BUILD) STAGE=finish CORNER=ff $(OPENROAD) flow/timing_report.tcl \
+	    && env BASE_ODB=$(BUILD)/final.odb ECO_ODB=$(ECO_BUILD)/final.odb NETS=$(ECO_BUILD)/eco_nets.txt \
+	       REPORT=$(ECO_BUILD)/eco_wiring.rpt M1_NETS=$(ECO_BUILD)/eco_m1_nets.txt \
+	       openroad -python -no_splash -threads $(THREADS) -exit scripts/eco_wiring.py \
+	    && python3 eco/frozen_except.py --nets $(ECO_BUILD)/eco_nets.txt --m1-nets $(ECO_BUILD)/eco_m1_nets.txt \
+	       --config signoff/$(DESIGN)_eco.toml \
+	    && for build in $(BUILD) $(ECO_BUILD); do for corner in ss ff; do \
+	         env ODB=$$build/final.odb SPEF=$$build/final_$$corner.spef CORNER=$$corner \
+	           REPORT=$(ECO_BUILD)/changed_paths_$$(basename $$build)_$$corner.rpt \
+	           $(OPENROAD) scripts/changed_paths.tcl || exit 1; \
+	       done; done; },$(ECO_BUILD))
+
+eco-views: eco-finish
+	$(call run_stage,eco_views,eco_finish,$(COMMON) flow/report.tcl $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(sort $(wildcard pins/*.pins)),,\
+	  $(ECO_BUILD)/$(DESIGN)_ff.lib,\
+	  $(call views_command,$(ECO_BUILD)),$(ECO_BUILD))
+
+eco-gds: eco-finish
+	$(call klayout_tech,$(ECO_BUILD))
+	$(call run_stage,eco_gds,eco_finish,$(FLOW_HOME)/util/def2stream.py,,\
+	  $(ECO_BUILD)/final.gds,\
+	  $(call gds_command,$(ECO_BUILD)),$(ECO_BUILD))
+
+# The own checks run from the patched copy, so that the four-state bench
+# expects the new ID. The scan chains are those of the base. The clock
+# report must equal the base's, line by line, but for the database's name.
+eco-checks: eco-gds eco-views
+	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
+	cd $(ECO_SOURCE) && THREADS=$(THREADS) scripts/own_checks.sh $(CURDIR)/$(ECO_BUILD)
+	scripts/same_report.sh $(BUILD)/own_checks/clock_report.rpt $(ECO_BUILD)/own_checks/clock_report.rpt
+
+eco-signoff: eco-gds eco-views
+	$(ECO_SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
+	  exit $$status
+
+# Tables of the change, generated from its final database and committed:
+# the used spares and re-routed nets, and the island table with the used
+# spares counted. ECO_RUN names the run in their headers.
+.PHONY: eco-tables
+eco-tables: eco-finish
+	ODB=$(ECO_BUILD)/final.odb SPARES=$(ECO_BUILD)/eco_spares.tsv NETS=$(ECO_BUILD)/eco_nets.txt \
+	  RUN=$(ECO_RUN) OUTPUT=doc/used_spares.rst $(OPENROAD) scripts/used_spares.tcl
+	ODB=$(ECO_BUILD)/final.odb RUN=$(ECO_RUN) OUTPUT=doc/spare_islands.rst \
+	  $(OPENROAD) scripts/island_table.tcl
 
 clean:
 	rm -rf $(BUILD)

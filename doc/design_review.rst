@@ -281,3 +281,46 @@ S8   Spare outputs are never routed, so        minor     Every spare pin must ha
      a pin without an access point has                   (scripts/spare_access.tcl).
      stopped two route sessions.
 ===  ========================================  ========  ========================================  ==============================
+
+8  Review of the release 1.2 change
+===================================
+
+Release 1.2 changes the function in metal only on release 1.1's base
+(Farnham-DFE Specification, section 14), so its plan was reviewed again in
+the same way, for ordinary operation, limits, mode changes and the budgets.
+The reviewers found the function itself right from end to end, and recomputed
+the Gray mapping, the collector bit positions, the direction of the counter
+exchange and the number of spares. The faults that they showed are listed
+below.
+
+===  ========================================  ========  ========================================  ==============================
+ID   Failing case                              Severity  Fix, or reason for none                   Covered by
+===  ========================================  ========  ========================================  ==============================
+M1   An incremental route on the full routed   serious   The changed nets are routed in a scratch  wiring comparison of runs M03
+     database moves neighbouring nets and                session from the edited DEF, in which     and M04 and frozen check of
+     clock trunks whatever their wire type,              every other net, clocks included, is a    M04; the clock report against
+     and the flow's recovery from DRT-1231               special net with its shapes as special    the base's is not yet run
+     destroys and routes untouched nets                  wires, and only their wiring is spliced
+     again. Moved trunks shift latency where             into the ECO database. A pin without an
+     hold at FF is +6.2 ps.                              access point stops the stage. A script
+                                                         compares every other net's wiring with
+                                                         the base and fails on any difference.
+M2   Equivalence fails on an undecided point.  serious   The patch is written in the form of the   equivalence of the edited
+     1.1's RTL comparison left 16 points of              metal edit, so the patched RTL            netlist before routing in runs
+     the statistics increment registers to               synthesized again keeps the base's        M01 to M04; the final
+                                                                                                   netlist's is not yet run
+     random cycles, and a fresh synthesis of             popcount trees, and equivalence runs on
+     a patch written as a changed compare                the edited netlist before routing.
+     maps the popcount trees anew.
+M3   The four-state bench and the model        serious   The patch names every file that holds     four-state simulation of the
+     expect ID 0xDFE1, so the four-state own             the old function, the four-state bench    edited netlist of run M01 from
+     check fails on the first ID reply of the            and the model included, the vectors are   the patched copy; the patched
+     changed netlist.                                    generated again, and the change's own     four-state bench run on V09's
+                                                         checks run from the patched copy.         final netlist fails
+===  ========================================  ========  ========================================  ==============================
+
+Two budget points were raised without a failing case. The exchanged
+statistics inputs lie in the unit that holds 1.1's worst setup path, so their
+slack and the distance of each pair were read before the edit point was fixed
+(section 14.2). The ID decode must include the reply state as well as the
+address, because every command header loads the address register.

@@ -312,8 +312,9 @@ Pass 2 is not recursive. For block symbol i = 5 to 79 (positions 75b-1 to
     delta(i) = min over k of |r(i) - c_k|          at most 510
     rel(i)   = min(7, delta(i) >> RS)
 
-The result symbol carries d in bits [1:0] (0 is the lowest level) and the
-reliability in bits [4:2]. Position 75b-1 uses a warm-up mean, and position
+The result symbol carries the PAM4 Gray bit pair of d in bits [1:0] (d = 0,
+1, 2, 3 give 00, 01, 11, 10, section 14.1) and the reliability in bits [4:2].
+Releases 1.0 and 1.1 carry d itself. Position 75b-1 uses a warm-up mean, and position
 75b+74 is decided by the next block as its symbol 5.
 
 Pass 2 of symbol i is registered at edge S(b)+2i+6, one clk_h after q(i+1). It
@@ -1565,3 +1566,129 @@ SS, TT and FF, in both modes. The flow aims at it with margins: setup is
 repaired to 30 ps at global route and to 27 ps in the ECO stage, and hold to
 14 ps at global route and 6 ps in the ECO stage, one corner a session. The
 reserve is reported against the sign-off slack of every release run.
+
+14  Release 1.2 change in metal
+===============================
+
+Release 1.2 changes the function of the block in metal only, on the routed
+base of release 1.1. Every cell, its place and orientation, the fill and every
+shape through M1 stay as in 1.1, and only V1 and the layers above change.
+
+14.1  Function
+--------------
+
+The three items of the change are listed below.
+
+==================  =============================  ===================================
+Item                1.0 and 1.1                    1.2
+==================  =============================  ===================================
+Symbol bits [1:0]   level index d, 0 to 3          PAM4 Gray pair of d: 00, 01, 11, 10
+Level counters      counter d counts field d       counter d counts level d, so
+                                                   LEVEL2 counts field 11 and LEVEL3
+                                                   field 10
+ID register         0xDFE1                         0xDFE2
+==================  =============================  ===================================
+
+Bit 1 of the pair is bit 1 of d and bit 0 is bit 1 XOR bit 0 of d. The pair
+is formed in each engine at the input of its result collector, so the group
+result registers, the history RAMs and the gearbox carry it unchanged. The
+reliability is unchanged. No register is added, so no spare flip-flop, clock
+leaf or chain changes, and the procedure of section 13.5 for a spare
+flip-flop is not exercised.
+
+14.2  Netlist edit
+------------------
+
+The edit finds every net by register names on the base's final database, as
+listed below.
+
+============================  ==================================================  =====================
+Item                          Edit                                                Spares
+============================  ==================================================  =====================
+Symbol bits, each engine      ``word_symbols[120]_reg``/D takes XOR2(D of         one XOR2
+                              ``word_symbols[121]_reg``, old D of [120])
+Level counters                D of ``increment[10..14]_reg`` (level 2) and        none
+                              ``increment[15..19]_reg`` (level 3) exchanged
+ID register                   D of ``cfg_out_data[1]_reg`` ORed and D of          3 NAND2, 4 NOR2,
+                              ``cfg_out_data[0]_reg`` XORed with the decode of    1 XOR2, 1 INV
+                              state READ_REPLY (3'b010) at address 9
+============================  ==================================================  =====================
+
+A spare's output was never routed in the base, so other nets' wires may
+cover the access point that the router prefers for it, and the scratch route
+of section 14.4 holds those wires fixed. A spare whose output access point
+is covered is therefore not used. The access points are those that the pin
+access report (section 13.4) finds, and a point is covered when the M2
+landing or the cut of VIA12 on it comes within the layer's spacing of
+another net's shape, the tie net on the spare's own inputs aside. Inputs
+need no such test, because the tie net reached each of them through the
+same wiring, and that access is freed when the tie net is routed again. In
+1.1's base 542 of the 1,804 spare gates (flip-flops aside) are left out this
+way (run M03).
+
+The level nets are taken at the collector's D pins, because a repair buffer
+stands on some of them. An engine's collector registers are placed beside its
+group's result select rather than at the engine's centre, so each engine takes
+the free XOR2 nearest to its ``word_symbols[120]`` register, which is seldom
+in its own island. The pairs of
+engine and XOR2 are taken in order of distance, so no island gives more than
+its two XOR2s. The ID decode uses the decoder island nearest to the reply
+register that holds all nine gates with reachable outputs. It takes the
+registers' QN pins. Where the reply register loads the ID the old ID gives
+bit 1 = 0 and bit 0 = 1, so bit 1 is ORed with the decode (a NOR2 and an
+INV) and bit 0 inverted by an XOR2. Only one XOR2 of the decoder's islands
+has a reachable output, which is why bit 1 takes the OR. Every command header loads the
+address register, so the decode must include the reply state. The exchanged
+statistics registers lie 0.8 to 6.4 um apart and start with at least +140 ps of
+setup slack at SS in 1.1 (flow extraction), beside the unit's worst path
+(+62.1 ps, sign-off of run V09).
+
+14.3  Patch and sign-off
+------------------------
+
+The base's RTL, bench, model, tests and stage scripts stay as released, so
+that ``make`` rebuilds 1.1 and the layout digest holds it. The change is a
+patch in ``eco/`` that ``make eco-source`` applies to a copy of the sources
+(RTL, model, bench, four-state bench). The copy's vectors are generated again
+from its model. The patched RTL is written in the form of the metal edit: the
+XOR stands at the collector input, and the level 2 increment register takes
+the count of field 11 and the level 3 register that of field 10, so that the
+patched RTL synthesized again keeps the base's popcount trees.
+
+The change has its own sign-off configuration with the same locked limits. It
+judges the bench, coverage and mutants on the patched RTL, equivalence of the
+final netlist with the patched RTL synthesized again, the RTL comparison with
+the patched RTL, and adds a frozen table against the base's final database:
+base layers, ports, pins, pin order, outline and clock tree kept, and the
+wires, vias and fill on M1 kept. Its targets are no cell added, removed,
+resized or moved. The own checks of section 8.5 and the scan flush, four-state,
+layout digest and spare access checks run from the patched copy on the changed
+build, and its clock report must equal the base's.
+
+14.4  ECO stage
+---------------
+
+The stage runs on the base's final database in these steps:
+
+1. Edit. The chosen spares are taken off their tie nets and joined, and the
+   wiring of every changed net is removed: the nets of the spares' pins, the
+   tie nets that lost pins and the exchanged statistics nets.
+2. Equivalence. Sign-off's equivalence check compares the edited netlist with
+   the patched RTL synthesized again before anything is routed. An undecided
+   point fails it.
+3. Route. A scratch session reads the edited database's DEF. Every net but
+   the changed ones, clock nets included, becomes a special net with its
+   shapes as special wires, so that the router sees it only as an obstacle.
+   The changed nets are routed there alone, on M2 to M7. A pin without an
+   access point stops the stage, and no other net is destroyed or routed
+   again.
+4. Splice. Only the changed nets' wiring is copied from the scratch database
+   into the edited database, and checked shape by shape.
+5. Finish. The finish stage of the base writes the final database, netlist
+   and parasitics, and the views and GDS follow as for the base. A wiring
+   comparison fails on any difference in any other net between the base and
+   the change, and on a changed net that did not change.
+
+No repair, resizing, buffering or fill step runs after the edit. The used
+spares and the nets routed again are listed in ``doc/used_spares.rst``,
+which ``scripts/used_spares.tcl`` generates from the final database.

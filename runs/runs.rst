@@ -73,4 +73,8 @@ C13  none        FF hold repair  +0.3 / +207.9 / +31.2 (tree)    0         +3.0 
 V08  72816f3     sign-off        see record                      -         -          0         0 (router)      275.4 x 183.6 um  v08_signoff.rst
 V09  33d2a45     release, PASS   +62.1 (SS, all clocks)          0         +6.2 FF    0         0 (deck)        137,718 cells     v09_release.rst
 K01  752a391     self-test       45 of 45 as expected, on V08    -         -          -         -               -                 k01_selftest.rst
+M01  none        metal ECO, V09  4 shorts at spare outputs       -         -          0         4 (router)      221 nets          m01_metal_change.rst
+M02  none        metal ECO, V09  1 short at a tie net            -         -          0         1 (router)      225 nets          m01_metal_change.rst
+M03  none        metal ECO, V09  +62.1 / +114.7 / +216.9         0         +6.5 FF    0         0 (router)      227 nets          m01_metal_change.rst
+M04  none        metal ECO, V09  +62.2 / +115.9 / +217.0         0         +6.3 FF    0         0 (router)      228 nets          m01_metal_change.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

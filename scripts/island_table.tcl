@@ -107,6 +107,7 @@ if {[catch {
   set islands      [dict create]
   set kind_count   [dict create]
   set engine_cells [dict create]
+  set used_count   [dict create]
   foreach inst [$block getInsts] {
     set name [plain_name [$inst getName]]
     if {[string match spare_* $name]} {
@@ -115,6 +116,17 @@ if {[catch {
       }
       dict lappend islands $island $inst
       dict incr kind_count $island,$kind
+      if {$kind ne "tie"} {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs [[$iterm getMTerm] getName]
+          }
+        }
+        if {![tied_in_island $inst $inputs]} {
+          dict incr used_count $island
+        }
+      }
     } elseif {[regexp {^groups\[([0-7])\]\.u_engine_group\.g_engine\[([0-9]+)\]\.u_engine\.} \
         $name -> group member]} {
       dict lappend engine_cells [expr {$group + 8 * $member}] [centre $inst]
@@ -321,7 +333,8 @@ if {[catch {
     if {$mix ne $island_mix} {
       lappend other_mix $island
     }
-    lappend row {*}$mix [tcl::mathop::+ {*}$mix]
+    lappend row {*}$mix [tcl::mathop::+ {*}$mix] \
+      [expr {[dict exists $used_count $island] ? [dict get $used_count $island] : 0}]
     if {[regexp {^spare_engine_([0-9]+)$} $island -> engine]} {
       if {![dict exists $engine_place $engine]} {
         finish "FAIL: engine $engine of $island has no cells in $database"
@@ -378,9 +391,10 @@ if {[catch {
     the nearest cell of a net or to a centroid."
   heading $handle "1  Places and cells"
   paragraph $handle "Each island is listed below with its unit, its place and its cells by kind.\
+    A cell is used when any of its inputs has left the island's tie net.\
     For an engine's island the distance to the centroid of that engine's cells is\
     given, with the mean distance of those cells from their centroid as a scale."
-  rst_table $handle [list Island Unit "x (um)" "y (um)" {*}$kinds Cells "To engine" "Engine spread"] \
+  rst_table $handle [list Island Unit "x (um)" "y (um)" {*}$kinds Cells Used "To engine" "Engine spread"] \
     $place_rows
   puts $handle ""
   heading $handle "2  Nearest ungated leaf nets"
@@ -406,6 +420,7 @@ if {[catch {
   # Summary
   # --------------------------------------------------------------------------
   note "islands: [dict size $islands], written to $output_file"
+  note "used spares: [tcl::mathop::+ 0 {*}[dict values $used_count]] in [dict size $used_count] islands"
   note [format "engine islands: farthest from its engine's centroid %.1f um (%s)" \
     $engine_worst $engine_name]
   foreach domain $domains {

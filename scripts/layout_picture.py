@@ -36,6 +36,8 @@ CLASSES = [
 TEXT = 0x000000
 ISLAND_FILL = 0x00ff00
 ISLAND_MARGIN = 1.5
+USED_FILL = 0xffffff
+USED_MARGIN = 2.5
 ISLAND_NAME = re.compile(r"^(spare_.+)_[a-z0-9]+_\d+$")
 
 
@@ -104,7 +106,17 @@ def read_boxes(path):
 # ----------------------------------------------------------------------------
 # Drawing
 # ----------------------------------------------------------------------------
-def draw(outline, instances, units, inserted, output, width):
+def read_used(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or rows[0][:3] != ["unit", "island", "cell"]:
+        raise unit_cells.NetlistError(f"{path} has no unit, island, cell header")
+    return {row[2] for row in rows[1:]}
+
+
+def draw(outline, instances, units, inserted, output, width, used):
     drawing = Drawing("picture")
     dbu = drawing.layout.dbu
 
@@ -136,12 +148,20 @@ def draw(outline, instances, units, inserted, output, width):
             drawing.boxes(cell_class(units.get(name), name in inserted), [coordinates])
 
     # Spare islands are a few micrometres wide, so each is drawn as its
-    # bounding box widened by a margin.
+    # bounding box widened by a margin, and so is each used spare.
     for boxes in islands.values():
         drawing.boxes("island", [(min(box[0] for box in boxes) - ISLAND_MARGIN,
                                   min(box[1] for box in boxes) - ISLAND_MARGIN,
                                   max(box[2] for box in boxes) + ISLAND_MARGIN,
                                   max(box[3] for box in boxes) + ISLAND_MARGIN)])
+    found = set()
+    for kind, name, _, (x0, y0, x1, y1) in instances:
+        if name in used:
+            found.add(name)
+            drawing.boxes("used", [(x0 - USED_MARGIN, y0 - USED_MARGIN,
+                                    x1 + USED_MARGIN, y1 + USED_MARGIN)])
+    if found != used:
+        raise unit_cells.NetlistError(f"used spares not in the database: {sorted(used - found)[:5]}")
 
     # Macros, keep-out and outline
     die = outline["die"][0]
@@ -161,6 +181,8 @@ def draw(outline, instances, units, inserted, output, width):
     entries.append(("macro", "sample, history RAM"))
     if islands:
         entries.append(("island", "spare islands"))
+    if used:
+        entries.append(("used", "used spares"))
     drawing.legend(entries, die[2] + 8.0, die[3] - 6.0, 11.0, 7.0,
                    lambda string, x, y: left_text(string, x, y, 6.0))
     legend_right = drawing.top.dbbox().right + 3.0
@@ -175,6 +197,7 @@ def draw(outline, instances, units, inserted, output, width):
     drawing.style("die", 0xffffff, OUTLINE, dither=1)
     drawing.style("clock", 0x000000, 0x000000, width=3)
     drawing.style("island", ISLAND_FILL, OUTLINE, width=2)
+    drawing.style("used", USED_FILL, OUTLINE, width=3)
     drawing.style("text", TEXT, TEXT)
 
     span = db.DBox(die[0] - 2.0, die[1] - 2.0, legend_right, die[3] + 2.0)
@@ -190,13 +213,15 @@ def picture(arguments):
     directions = unit_cells.read_directions(arguments.lef_dir)
     netlist, aliases = unit_cells.read_netlist(os.path.join(arguments.work, "picture.v"))
     units, inserted = unit_cells.attribute(netlist, aliases, directions)
-    return draw(outline, instances, units, inserted, arguments.output, arguments.width)
+    return draw(outline, instances, units, inserted, arguments.output, arguments.width,
+                read_used(arguments.used))
 
 
 def main():
     options = parser()
     options.add_argument("--lef-dir", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    options.add_argument("--used", help="table of used spares (unit, island, cell)")
     return run(options.parse_args(), picture, (unit_cells.NetlistError, OSError, KeyError))
 
 

@@ -208,6 +208,29 @@ if {[catch {
     note [format "%-20s %6d %6d %8d" $island $count $with [expr {$count - $with}]]
   }
   note [format "%-20s %6d %6d %8d" total [llength $pins] $with_total [llength $missing]]
+
+  # POINTS names a file for the place of every preferred access point, in
+  # database units, for the choice of spares by a metal change. The router
+  # keeps a point relative to the cell's lower left corner, as placed.
+  set points_file [setting POINTS ""]
+  if {$points_file ne ""} {
+    set handle [open $points_file w]
+    puts $handle "cell\tpin\tx\ty"
+    foreach entry $pins {
+      set iterm [lindex $entry 1]
+      set inst  [$iterm getInst]
+      set box   [$inst getBBox]
+      foreach point [$iterm getPrefAccessPoints] {
+        lassign [$point getPoint] x y
+        set x [expr {[$box xMin] + $x}]
+        set y [expr {[$box yMin] + $y}]
+        puts $handle [join [list [string map {\\ ""} [$inst getName]] \
+          [[$iterm getMTerm] getName] $x $y] "\t"]
+      }
+    }
+    close $handle
+    note "access points written: $points_file"
+  }
   if {[llength $missing] > 0} {
     note ""
     note "pins without an access point:"

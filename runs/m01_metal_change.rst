@@ -1,0 +1,192 @@
+==========================================
+Runs M01 to M04: the change of release 1.2
+==========================================
+
+Runs M01 to M04 built the metal-only change of release 1.2 (Farnham-DFE
+Specification, section 14) on the final database of run V09, release 1.1
+as rebuilt from 33d2a45. The base stages were taken as V09 left them: a copy
+of V09's build folder, whose stage keys the working tree matched, so
+``make`` redid none of them. Each run is one pass of ``make eco-finish``
+(patched copy, synthesis of the patched RTL, edit, equivalence before
+routing, scratch route, splice, finish) with the working tree of the time,
+at THREADS=8. No run is of a commit, and none ran sign-off beyond the
+equivalence item.
+
+1  Edit point of the statistics
+===============================
+
+Before the edit point was fixed, the slack and distance of each exchanged
+pair were read on V09's final database (flow extraction at SS, functional
+constraints, clocks propagated). The pairs are listed below. The unit's worst
+path, +62.1 ps at sign-off, ends at the counters, not at these registers.
+
+==============  ==============  ==========  ==========  ========
+Level 2 (bit)   Level 3 (bit)   Slack 2     Slack 3     Distance
+==============  ==============  ==========  ==========  ========
+increment[10]   increment[15]   +211.2 ps   +217.5 ps   0.8 um
+increment[11]   increment[16]   +215.8 ps   +225.9 ps   2.3 um
+increment[12]   increment[17]   +175.3 ps   +186.3 ps   4.1 um
+increment[13]   increment[18]   +150.2 ps   +150.3 ps   4.3 um
+increment[14]   increment[19]   +146.0 ps   +140.1 ps   6.4 um
+==============  ==============  ==========  ==========  ========
+
+With at least +140 ps and at most 6.4 um between the registers of a pair,
+the inputs are exchanged at the increment registers' D pins, as the patch
+writes it.
+
+2  Equivalence before routing
+=============================
+
+Every edit of M01 to M04 was compared with the patched RTL synthesized again
+by sign-off's equivalence item alone (``make eco-equiv``, 96 to 110 s)::
+
+    PASS  equiv        6 of 6 items passed
+    registers  25346 of 25346 registers' next states proved equal to the synthesised netlist
+    outputs    520 of 520 outputs proved equal to the synthesised netlist
+
+No point was left undecided. The four-state bench of the patched copy passed
+on M01's edited netlist (``FOUR STATE PASS``, ``DATA STATE PASS``), and the
+same bench fails on V09's final netlist with ``response dfe1, expected dfe2``
+at the two ID reads.
+
+3  Runs
+=======
+
+M01 chose for each engine the free XOR2 nearest to its ``word_symbols[120]``
+register and took the ID's two XOR2s from one decoder island. 62 spares and
+221 nets. The scratch route ended with four shorts on M2 after 64 passes::
+
+    violation type: Short
+      srcs: net:_034319_ net:groups\[5\].u_engine_group.g_engine\[1\].u_engine.symbol_bits\[0\]
+      bbox = (155.4070, 124.7760) - (155.4750, 124.7940) on Layer M2
+    FAIL: 4 routing violations remain
+
+All four lay on the output pins of XOR2 spares (``spare_group_6_1_xor2_0``,
+``spare_group_2_1_xor2_0``, ``spare_engine_41_xor2_0``,
+``spare_engine_38_xor2_1``). A spare's output was never routed in the base,
+and other nets' M2 wires run over the access point that the router prefers
+for it. Routed freely, the router moves such a wire. Held fixed, it cannot,
+and the short stays. The pin access report gave each spare pin's preferred
+access point (``POINTS``), and a new step, ``flow/eco_access.py``, marks a
+pin whose VIA12 landing or cut comes within spacing of another net's shape.
+All four outputs and a fifth from an earlier trial were marked. The edit
+now leaves out spares with a covered output. Only one XOR2 of the decoder's
+islands kept a reachable output, so ID bit 1 takes an OR (NOR2 and INV) in
+place of its XOR.
+
+M02 left out 450 spares and routed 225 nets, with one short left, between
+an engine's new net and ``spare_engine_35_low_0``. The access step had
+treated every tie net of the spare's own island as free, but only the tie
+net on the spare's inputs is routed again. The step now frees that net
+alone.
+
+M03 left out 542 spares and routed 227 nets clean: passes at 1,780, 40, 10
+and 0 violations, 975 s and 13.8 GB for the whole route stage, 9,039 um of
+wire and 9,030 vias, no M1 wire or patch. The splice copied the wiring, and
+the wiring comparison passed::
+
+    nets compared 136408, shapes compared 2975596, listed nets changed 227 of 227
+    WIRING PASS
+
+Its timing at SS (flow extraction) kept setup at +62.1 ps, but four pins
+broke the slew limit of 320 ps::
+
+    spare_reorder_0_xor2_1/A              320.00  383.25  -63.25 (VIOLATED)
+    groups[4].u_engine_group.g_engine[3].u_engine.word_symbols[121]_reg/D  320.00  374.46  -54.46 (VIOLATED)
+    _161057_/Y                            320.00  331.30  -11.30 (VIOLATED)
+    spare_engine_47_xor2_0/B              320.00  320.84   -0.84 (VIOLATED)
+
+With the access filter, engine 3 of group 4 took an XOR2 of the reorder
+buffer's island, and its level bit 1 net, driven by a small cell, grew a long
+branch. The choice now weighs the wire that a spare adds: the sum of its
+distances to the bit 0 register and to the nearest pin of each level net.
+
+M04 chose each engine's XOR2 by that sum and routed 228 nets clean in
+870 s (11.8 GB), 8,315 um and 8,686 vias, no M1 wire or patch, and no
+changed metal within a clock trunk's rule spacing. The wiring comparison
+passed again (136,407 other nets, 2,975,551 shapes, 228 of 228 listed nets
+changed). The edit script was then rewritten to take the decoder's gates
+from a table, and its edited netlist, DEF and net list came out
+byte-identical to M04's. Four pins still break the slew limit at SS::
+
+    spare_group_7_1_xor2_1/A              320.00  378.88  -58.88 (VIOLATED)
+    groups[4].u_engine_group.g_engine[3].u_engine.word_symbols[121]_reg/D  320.00  375.47  -55.47 (VIOLATED)
+    _161057_/Y                            320.00  349.00  -29.00 (VIOLATED)
+    spare_engine_47_xor2_1/B              320.00  322.89   -2.89 (VIOLATED)
+
+The cause is the net, not the choice. Level bit 1 of engine 3 of group 4 is
+driven by an INVx1 at (89.0, 122.8) um to its collector register at
+(179.8, 122.0) um, 91 um away, so in the base it already sits close to the
+limit, and any XOR2 input on it takes it over. Level bit 0 of engine 0 of
+the same group is over by 2.9 ps. A metal change can add no cell and resize
+none, so such a net must hand its far end to a spare buffer near the
+collector, which then drives the collector register and the XOR2. That rule,
+with the base's slew at each level net read before the choice, is the next
+step. It has not been written or run.
+
+4  Figures
+==========
+
+The figures of M03 and M04 are set beside V09's below. They come from the
+flow's own extraction and timing reports, one corner a session, and are not
+sign-off's.
+
+======================================  ==========  ==========  ==========
+Figure                                  V09 (base)  M03         M04
+======================================  ==========  ==========  ==========
+Spares used                             -           63          63
+Nets routed again                       -           227         228
+Wire of those nets (um)                 -           9,039       8,315
+Setup at SS, clk_f (ps)                 +62.1       +62.1       +62.2
+Setup at SS, clk_h (ps)                 +115.5      +114.7      +115.9
+Setup at SS, clk_q (ps)                 +319.5      +216.9      +217.0
+Hold at SS (ps)                         +17.2       +17.2       +17.2
+Hold at FF (ps)                         +6.2        +6.5        +6.3
+Pins over the slew limit at SS          0           4           4
+Other nets' wiring against the base     -           equal       equal
+======================================  ==========  ==========  ==========
+
+The clk_q figure moves from +319.5 to +217 ps because the ID bits now pass
+the decode and its 60 um wires. The changed endpoints (``make eco-finish``,
+``scripts/changed_paths.tcl``) read as below in M04, beside V09's.
+
+======================  ===============  ===============  ===============  ===============
+Endpoints               Setup SS, V09    Setup SS, M04    Hold FF, V09     Hold FF, M04
+======================  ===============  ===============  ===============  ===============
+Symbol bit 0 (clk_h)    +686.2 ps        +538.4 ps        +52.0 ps         +88.0 ps
+Levels 2, 3 (clk_f)     +140.1 ps        +134.1 ps        +47.8 ps         +47.7 ps
+ID bits 1, 0 (clk_q)    +375.0 ps        +217.0 ps        +34.3 ps         +87.5 ps
+======================  ===============  ===============  ===============  ===============
+
+The worst setup of the block and of every clock stays where V09 has it
+(+62.1 ps at SS on the counters), and the worst hold at FF is +6.3 ps.
+
+5  Frozen check
+===============
+
+Sign-off's frozen item was run alone on M04's final database
+(``signoff run signoff/farnham_dfe_eco.toml --only frozen``). Base layers,
+ports, pins, pin order, outline and clock tree showed 0 changes, no cell was
+added, removed, resized or moved, and ``nets_rerouted`` was 228, the edit's
+count. With all 228 changed nets listed as M1 exceptions it failed::
+
+    fail listed: 26 frozen.except names that match no change: _001806_, groups[0].u_engine_group.g_engine[5].u_engine.level[1], ...
+    note: layer/M1: frozen.except allows 202 changes
+
+The check compares M1 shapes and V1 vias by place, so a routed net whose V1
+vias stand where they stood, or where another changed net's stood, does not
+change on M1, and a listed name that matches no change fails. The list now
+holds the 202 nets whose M1 shapes or V1 vias differ by place from the
+base's, which the wiring comparison writes after routing
+(``eco_m1_nets.txt``), and ``eco/frozen_except.py`` holds the configuration
+to that list and to the edit's count of 228. The list follows the route, so
+a route at another thread count may need it written again.
+
+6  Not run
+==========
+
+No run went past the finish stage: the ECO's views, GDS, full sign-off and
+own checks (digest, clock report against the base's, scan flush) have not
+been run, and ``runs/signoff.csv`` holds no figures of the change yet. The
+four-state bench of the patched copy passed on M04's final netlist. The
+frozen check was run alone on M04's final database (section 5).

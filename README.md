@@ -3,7 +3,8 @@
 Farnham-DFE is the soft-decision decision-feedback equalizer of one 53 Gb/s
 long-reach PAM4 receive lane, placed between the FFE and the PCS. It takes 25
 equalized 7-bit samples per clk_f cycle (1.0625 GHz) and delivers 100 decided
-symbols per clk_q cycle, each a 2-bit level and a 3-bit reliability. The
+symbols per clk_q cycle, each a 2-bit field (from release 1.2 the PAM4 Gray
+pair of the decided level) and a 3-bit reliability. The
 stream is cut into blocks of 75 symbols plus 6 warm-up symbols, and 54 engines
 walk the blocks at one symbol per clk_h cycle. Pass 1 is the recursive soft
 loop, pass 2 decides each symbol again with the pass-1 means on both sides,
@@ -50,6 +51,17 @@ at a fixed count. For release 1.1 the own check digest holds the rebuilt
 final database to `runs/layout_digest.txt`. Earlier records
 name a tag `v1.0`. Tags do not reach the repository, so the commit names the
 release.
+
+Release 1.2 is a change in metal only on release 1.1's base (specification,
+section 14), and is not made yet: the symbol field carries the PAM4 Gray pair
+of the level, the level counters count levels under it, and the ID register
+reads 0xDFE2. The change is a patch (`eco/release_1_2.patch`) that make
+applies to a copy of the sources, an ECO stage on the base's final database
+(`make eco-finish`) and its own sign-off configuration
+(`signoff/farnham_dfe_eco.toml`), which holds the base's layers, pins,
+outline and clock tree frozen. `make signoff` builds and signs off the base,
+then the change. Runs M01 to M04 built it on V09's databases
+(`runs/m01_metal_change.rst`); its release run has not been made.
 
 Release 1.1 makes the base ready for a change in metal only: 82 spare
 islands of 30 cells are placed and fixed before global placement
@@ -153,6 +165,44 @@ tree database's clock wires as one M6 layer, as the tree stage does, and
 all 45 cases gave their expected verdicts on V08's databases (run K01,
 752a391).
 
+Release 1.2, built on V09's databases in runs M01 to M04 (working tree
+after 60f269b, `runs/m01_metal_change.rst`) and not yet released:
+
+* The change and its review: specification section 14, review rows M1 to
+  M3, the interface document's symbol field, level counters and ID.
+* The patch `eco/release_1_2.patch` (RTL in the form of the metal edit,
+  model, bench with a twelfth run `symbol_levels`, four-state bench),
+  applied by `make eco-source` to a copy whose vectors are generated again;
+  `make eco-test` passes (bench 12 of 12 runs, coverage 98.3 % of lines and
+  98.5 % of branches, mutants 27 of 30 and 19 of 20, as 1.1's). Hand
+  mutants of each changed line all failed the bench.
+* The ECO stage: spares whose output access point the base's wiring covers
+  are left out (`flow/eco_access.py`, from the pin access report's points),
+  the edit by register names (`flow/eco_edit.tcl`), sign-off's equivalence
+  on the edited netlist before routing (25,346 of 25,346 registers, no
+  undecided point), the scratch route with every other net held special
+  (`flow/eco_route.tcl`), the splice (`flow/eco_splice.py`) and the finish
+  stage of the base. In M04, 63 spares, 228 nets, 0 router violations,
+  and the wiring comparison (`scripts/eco_wiring.py`, seen to fail on a
+  moved wire by `tests/moved_wire.py`) found every other net equal.
+* The frozen table of `signoff/farnham_dfe_eco.toml` lists the re-routed
+  nets as its exceptions on M1 (their new V1 vias), and
+  `eco/frozen_except.py` fails the stage when the edit changes other nets.
+
+Open for release 1.2:
+
+* Four pins break the slew limit of 320 ps at SS in M04, on the level nets
+  of two engines of group 4. One level net is 91 um long from an INVx1 and
+  sits near the limit in the base, so any XOR2 input takes it over. The
+  planned fix hands such a net's far end to a spare buffer near the
+  collector. Not written or run.
+* No run has gone past the finish stage: the ECO's views, GDS, sign-off,
+  own checks (digest, clock report against the base's, scan flush and
+  four-state on the final netlist) and the release run at one commit are
+  still to come, and `runs/signoff.csv` holds no figures of the change.
+* The spare flip-flop procedure (clock leaf, metal stitching, flush of the
+  longer chain) is not exercised by this change.
+
 Open:
 
 * Utilization is 54.499 % in release 1.1 (V08 and V09), inside 54.5 % by
@@ -187,12 +237,16 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME` (default
 ## Test command
 
 ```
-make test
+make test eco-test
 ```
 
-It runs `signoff run signoff/farnham_dfe.toml --only lock,design,bench,coverage,mutants`
+`make test` runs `signoff run signoff/farnham_dfe.toml --only lock,design,bench,coverage,mutants`
 and the reference model's checks (`python3 model/check_schedule.py` and
-`python3 model/gen_vectors.py --check`). CI (`.ci/run`) runs it, then the
+`python3 model/gen_vectors.py --check`) on the base. `make eco-test` applies
+the change of release 1.2 (`eco/release_1_2.patch`) to a copy of the sources
+in `build/eco/source`, generates the copy's vectors again from its model and
+runs the same checks with `signoff/farnham_dfe_eco.toml` on the patched RTL
+and bench. CI (`.ci/run`) runs both, then the
 flow through placement and scan stitching (`make place`, `make scan`),
 `signoff run --early` on the placed database (`make early`), the floorplan
 and chain check (`make check-floorplan`), the scan flush through the stitched
