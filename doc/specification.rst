@@ -1628,20 +1628,20 @@ way (run M03).
 
 The level nets are taken at the collector's D pins, because a repair buffer
 stands on some of them. An engine's collector registers are placed beside its
-group's result select rather than at the engine's centre, so each engine takes
-the free XOR2 nearest to its ``word_symbols[120]`` register, which is seldom
-in its own island. The pairs of
-engine and XOR2 are taken in order of distance, so no island gives more than
-its two XOR2s. The ID decode uses the decoder island nearest to the reply
-register that holds all nine gates with reachable outputs. It takes the
-registers' QN pins. Where the reply register loads the ID the old ID gives
-bit 1 = 0 and bit 0 = 1, so bit 1 is ORed with the decode (a NOR2 and an
-INV) and bit 0 inverted by an XOR2. Only one XOR2 of the decoder's islands
-has a reachable output, which is why bit 1 takes the OR. Every command header loads the
-address register, so the decode must include the reply state. The exchanged
-statistics registers lie 0.8 to 6.4 um apart and start with at least +140 ps of
-setup slack at SS in 1.1 (flow extraction), beside the unit's worst path
-(+62.1 ps, sign-off of run V09).
+group's result select rather than at the engine's centre, so its own island is
+seldom the best. Each engine takes the free XOR2 that adds the least wire, the
+sum of its distances to the ``word_symbols[120]`` register and to the nearest
+pin of each level net. The pairs of engine and XOR2 are taken in order of that
+sum, so no island gives more than its two XOR2s. The ID decode uses the
+decoder island nearest to the reply register that holds all nine gates with
+reachable outputs. It takes the registers' QN pins. Where the reply register
+loads the ID the old ID gives bit 1 = 0 and bit 0 = 1, so bit 1 is ORed with
+the decode (a NOR2 and an INV) and bit 0 inverted by an XOR2. Only one XOR2 of
+the decoder's islands has a reachable output, which is why bit 1 takes the OR.
+Every command header loads the address register, so the decode must include
+the reply state. The exchanged statistics registers lie 0.8 to 6.4 um apart
+and start with at least +140 ps of setup slack at SS in 1.1 (flow extraction),
+beside the unit's worst path (+62.1 ps, sign-off of run V09).
 
 14.3  Patch and sign-off
 ------------------------

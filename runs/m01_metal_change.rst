@@ -114,15 +114,17 @@ byte-identical to M04's. Four pins still break the slew limit at SS::
     _161057_/Y                            320.00  349.00  -29.00 (VIOLATED)
     spare_engine_47_xor2_1/B              320.00  322.89   -2.89 (VIOLATED)
 
-The cause is the net, not the choice. Level bit 1 of engine 3 of group 4 is
-driven by an INVx1 at (89.0, 122.8) um to its collector register at
-(179.8, 122.0) um, 91 um away, so in the base it already sits close to the
-limit, and any XOR2 input on it takes it over. Level bit 0 of engine 0 of
-the same group is over by 2.9 ps. A metal change can add no cell and resize
-none, so such a net must hand its far end to a spare buffer near the
-collector, which then drives the collector register and the XOR2. That rule,
-with the base's slew at each level net read before the choice, is the next
-step. It has not been written or run.
+The cause lies in the route of the long level nets, not in the choice. Level
+bit 1 of engine 3 of group 4 runs from an INVx1 at (89.0, 122.8) um to its
+collector register at (179.8, 122.0) um. In V09 its slew at the register is
+176.5 ps (flow extraction). The scratch route rebuilt the whole net, 124 um
+with 113 vias, among held wires that the global router does not count, and
+the INVx1 no longer meets the limit. Level bit 0 of engine 0 of the same
+group (177.7 um, 138 vias) is over by 2.9 ps. A metal change can add no cell
+and resize none, so the fix must keep a changed net's wire short: keep the
+part of a changed net's base wiring that still serves its pins and route
+only the new branch, or hand the far end of a long level net to a spare
+buffer near the collector. Neither has been written or run.
 
 4  Figures
 ==========
@@ -179,8 +181,14 @@ change on M1, and a listed name that matches no change fails. The list now
 holds the 202 nets whose M1 shapes or V1 vias differ by place from the
 base's, which the wiring comparison writes after routing
 (``eco_m1_nets.txt``), and ``eco/frozen_except.py`` holds the configuration
-to that list and to the edit's count of 228. The list follows the route, so
-a route at another thread count may need it written again.
+to that list and to the edit's count of 228. Run again with that list, the
+frozen item passed on M04's final database::
+
+    PASS  frozen       8 of 8 items passed, 308 s
+            note: layer/M1: frozen.except allows 202 changes
+
+The list follows the route, so a route at another thread count may need it
+written again.
 
 6  Not run
 ==========

@@ -192,10 +192,12 @@ after 60f269b, `runs/m01_metal_change.rst`) and not yet released:
 Open for release 1.2:
 
 * Four pins break the slew limit of 320 ps at SS in M04, on the level nets
-  of two engines of group 4. One level net is 91 um long from an INVx1 and
-  sits near the limit in the base, so any XOR2 input takes it over. The
-  planned fix hands such a net's far end to a spare buffer near the
-  collector. Not written or run.
+  of two engines of group 4. The scratch route rebuilds each changed net
+  whole, and a level net that runs 91 um from an INVx1 came back as 124 um
+  with 113 vias (176.5 ps of slew in V09, 375 ps in M04). The fix must keep
+  the changed nets' wire short, by keeping the base wiring that still
+  serves their pins or by a spare buffer near the collector. Not written or
+  run.
 * No run has gone past the finish stage: the ECO's views, GDS, sign-off,
   own checks (digest, clock report against the base's, scan flush and
   four-state on the final netlist) and the release run at one commit are
@@ -266,7 +268,18 @@ final netlist, the SLVT share, the utilization, the keep-out, the layout
 digest against `runs/layout_digest.txt`, the pin access of every spare pin,
 the clock report (the latency-match report) and the crossing report at SS
 and FF. A failed own check whose key stands in `signoff/pending` is reported
-as a listed miss. `make digest` writes the layout digest of the final
+as a listed miss. `make signoff` then builds and judges the change of
+release 1.2 (`make eco-signoff`): the patched copy (`make eco-source`), the
+patched RTL synthesized again (`make eco-synth`), the edit and its
+equivalence before routing (`make eco-edit`, `make eco-equiv`), the scratch
+route and splice (`make eco-route`), the finish stage with the wiring
+comparison and the slack of the changed endpoints (`make eco-finish`), the
+views and GDS (`make eco-views`, `make eco-gds`), `signoff run
+signoff/farnham_dfe_eco.toml`, and the own checks from the patched copy on
+the change's build with its clock report held equal to the base's
+(`make eco-checks`). `make eco-tables` writes the used-spare table
+`doc/used_spares.rst` and the island table from the change's final
+database. `make digest` writes the layout digest of the final
 database, `make spare-access` reports the spare pins' access points, and
 `make island-table` writes the generated island table
 `doc/spare_islands.rst`.
