@@ -299,9 +299,9 @@ eco-synth: eco-source
 
 # The edit finds the nets by register names on the base's final database and
 # joins the chosen spares, leaving out spares whose output access point the
-# base's wiring covers. The nets that it changes must be the frozen
-# table's exceptions, and its netlist is proved equal to the patched RTL
-# before anything is routed.
+# base's wiring covers. The frozen table must agree with the nets that it
+# changes, and its netlist is proved equal to the patched RTL before
+# anything is routed.
 eco-edit: finish eco-synth
 	$(call run_stage,eco_edit,eco_synth,$(BUILD)/finish.key $(COMMON) flow/report.tcl flow/routing.tcl flow/eco_edit.tcl flow/eco_access.py scripts/spare_access.tcl scripts/check_common.tcl scripts/eco_wiring.py,,\
 	  $(ECO_BUILD)/1_edit.odb,\
@@ -319,8 +319,8 @@ eco-equiv: eco-edit
 # Only the changed nets are routed, in a scratch session in which every
 # other net is held as a special net, and only their wiring is copied into
 # the edited database. The route waits for the equivalence but does not
-# take its key, so a new sign-off configuration does not route again. The finish stage then writes the ECO's final views
-# as it does the base's.
+# take its key, so a new sign-off configuration does not route again. The
+# finish stage then writes the ECO's final views as it does the base's.
 .PHONY: eco-route eco-finish eco-views eco-gds eco-checks eco-signoff
 eco-route: eco-equiv
 	$(call run_stage,eco_route,eco_edit,$(COMMON) flow/report.tcl flow/routing.tcl flow/eco_wire.tcl flow/eco_route.tcl flow/eco_splice.py scripts/eco_wiring.py,,\

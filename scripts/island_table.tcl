@@ -8,6 +8,7 @@ foreach {name default} {BUILD_DIR build/flow/farnham_dfe THREADS 2 FLOW_HOME /op
   set ::env($name) [setting $name $default]
 }
 source flow/platform.tcl
+source scripts/rst_table.tcl
 
 set output_file [setting OUTPUT doc/spare_islands.rst]
 set run_name    [setting RUN ""]
@@ -59,37 +60,6 @@ proc paragraph {handle text} {
   }
   puts $handle $line
   puts $handle ""
-}
-
-# Writes one simple reStructuredText table. Rows are lists of cells.
-proc rst_table {handle header rows} {
-  set widths {}
-  foreach cell $header {
-    lappend widths [string length $cell]
-  }
-  foreach row $rows {
-    set index 0
-    foreach cell $row {
-      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-      incr index
-    }
-  }
-  set rule [join [lmap width $widths {string repeat = $width}] "  "]
-  set line {}
-  foreach cell $header width $widths {
-    lappend line [format "%-*s" $width $cell]
-  }
-  puts $handle $rule
-  puts $handle [string trimright [join $line "  "]]
-  puts $handle $rule
-  foreach row $rows {
-    set line {}
-    foreach cell $row width $widths {
-      lappend line [format "%-*s" $width $cell]
-    }
-    puts $handle [string trimright [join $line "  "]]
-  }
-  puts $handle $rule
 }
 
 if {[catch {
