@@ -1609,10 +1609,17 @@ Symbol bits, each engine      ``word_symbols[120]_reg``/D takes XOR2(D of       
                               ``word_symbols[121]_reg``, old D of [120])
 Level counters                D of ``increment[10..14]_reg`` (level 2) and        none
                               ``increment[15..19]_reg`` (level 3) exchanged
+Long level nets               a level net whose driver lies more than 40 um from  one BUFx4 each
+                              its collector register is taken by a spare BUFx4
+                              near the driver, which drives the register and
+                              the XOR2 (35 of the 108 level nets in 1.1's base)
 ID register                   D of ``cfg_out_data[1]_reg`` ORed and D of          3 NAND2, 4 NOR2,
                               ``cfg_out_data[0]_reg`` XORed with the decode of    1 XOR2, 1 INV
                               state READ_REPLY (3'b010) at address 9
 ============================  ==================================================  =====================
+
+On 1.1's base the change uses 98 spares (54 XOR2, 35 BUFx4 and the nine
+gates of the ID) and routes 275 nets again.
 
 A spare's output was never routed in the base, so other nets' wires may
 cover the access point that the router prefers for it, and the scratch route
@@ -1632,7 +1639,16 @@ group's result select rather than at the engine's centre, so its own island is
 seldom the best. Each engine takes the free XOR2 that adds the least wire, the
 sum of its distances to the ``word_symbols[120]`` register and to the nearest
 pin of each level net. The pairs of engine and XOR2 are taken in order of that
-sum, so no island gives more than its two XOR2s. The ID decode uses the
+sum, so no island gives more than its two XOR2s. The route of section 14.4
+rebuilds a changed net whole among the held wires of all other nets, so a
+long level net comes back longer and with more vias than in the base (a
+91.7 um net with 9 vias came back as 124 um with 113), and from its small
+driver it broke the slew limit at SS (runs M03 and M04). Each level net whose
+driver lies more than 40 um from its collector register is therefore buffered
+first: the free BUFx4 nearest its driver takes the net and drives the
+collector register and the XOR2. The buffers are chosen before the XOR2s,
+in the same way: the pairs of level net and BUFx4 are taken in order of the
+distance from the driver. The ID decode uses the
 decoder island nearest to the reply register that holds all nine gates with
 reachable outputs. It takes the registers' QN pins. Where the reply register
 loads the ID the old ID gives bit 1 = 0 and bit 0 = 1, so bit 1 is ORed with
@@ -1679,7 +1695,10 @@ The stage runs on the base's final database in these steps:
 3. Route. A scratch session reads the edited database's DEF. Every net but
    the changed ones, clock nets included, becomes a special net with its
    shapes as special wires, so that the router sees it only as an obstacle.
-   The changed nets are routed there alone, on M2 to M7. A pin without an
+   Every net is first routed globally, before the others are held, because
+   the global router counts no special wire as a blockage; the changed nets'
+   guides then see the other nets' demand. The changed nets are routed
+   there alone, on M2 to M7. A pin without an
    access point stops the stage, and no other net is destroyed or routed
    again.
 4. Splice. Only the changed nets' wiring is copied from the scratch database

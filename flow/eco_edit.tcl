@@ -323,8 +323,6 @@ step_done identification
 # collector's D pins, since a repair buffer stands on some of them. Each
 # engine takes the free XOR2 that adds the least wire: the sum of its
 # distances to the bit 0 register and to the nearest pin of each level net.
-# The level nets are driven by small cells, and a branch to a far XOR2 took
-# their slew over the limit at SS.
 proc pin_places {net skip} {
   set places {}
   foreach iterm [$net getITerms] {
@@ -334,6 +332,47 @@ proc pin_places {net skip} {
   }
   return $places
 }
+
+# A level net that runs far from its driver to the collector is buffered
+# first by a spare BUFx4 near the driver, which then drives the collector
+# register and the XOR2. The scratch route rebuilds a changed net whole
+# among held wires, and a long level net left on its small driver broke the
+# slew limit at SS (runs M03 and M04).
+set buffer_reach 40.0
+set buffer_targets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(groups\[[0-9]+\]\.u_engine_group\.g_engine\[[0-9]+\]\.u_engine)\.word_symbols\[12([01])\]_reg$} \
+      [plain_name [$inst getName]] -> unit bit]} {
+    set driver NULL
+    foreach iterm [[pin_net $inst D] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      fail "$unit collector bit 12$bit has no driver"
+    }
+    if {[distance [centre $driver] [centre $inst]] > $buffer_reach} {
+      lappend buffer_targets [list $unit,$bit [list [list [centre $driver]]]]
+    }
+  }
+}
+set buffer_choice [assign_nearest buf $buffer_targets]
+if {[dict size $buffer_choice] != [llength $buffer_targets]} {
+  fail "free buffers for [dict size $buffer_choice] of [llength $buffer_targets] long level nets"
+}
+foreach target [lsort -dictionary -index 0 $buffer_targets] {
+  lassign [split [lindex $target 0] ,] unit bit
+  lassign [dict get $buffer_choice [lindex $target 0]] spare length
+  set register [find_register $unit.word_symbols\[12$bit\]_reg]
+  set level    [pin_net $register D]
+  set far      [new_net $unit.level_far\[$bit\]]
+  set gate     [take_spare $spare $unit]
+  connect $gate A $level
+  connect $gate Y $far
+  connect $register D $far
+}
+note [format "level nets longer than %.0f um buffered: %d" $buffer_reach [llength $buffer_targets]]
 
 set engines {}
 foreach inst [$block getInsts] {

@@ -226,6 +226,30 @@ foreach net [$block getNets] {
 note "metal of rule nets with a wider spacing: $rule_box_count boxes"
 
 # ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Every net is routed globally before the others are held, because the
+# global router counts a special net's wires as no blockage. The changed
+# nets' guides then see the other nets' demand, and the held nets' guides
+# go unused. The detailed router sees every held shape and is the judge of
+# the route.
+set congestion_file $build_dir/2_scratch_congestion.rpt
+file delete $congestion_file
+tee -variable route_output [list global_route -verbose -allow_congestion \
+  -congestion_report_file $congestion_file]
+set overflow ""
+foreach line [split $route_output "\n"] {
+  if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical overflow]} {
+    break
+  }
+}
+if {$overflow eq ""} {
+  fail "global route printed no congestion table"
+}
+note "global route overflow: $overflow"
+step_note global_route
+
+# ----------------------------------------------------------------------------
 # Every other net held as a special net
 # ----------------------------------------------------------------------------
 # The routers leave special nets alone and see their shapes as obstacles,
@@ -296,28 +320,6 @@ dict for {name boxes} $rule_boxes {
 }
 note "rule spacing margins around the rule nets' metal: $margins boxes"
 step_note special_nets
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-# The global router counts only the supply nets' special wires and the
-# obstructions as blockages, so its guides do not see the held nets. The
-# detailed router sees every held shape and is the judge of the route.
-set congestion_file $build_dir/2_scratch_congestion.rpt
-file delete $congestion_file
-tee -variable route_output [list global_route -verbose -allow_congestion \
-  -congestion_report_file $congestion_file]
-set overflow ""
-foreach line [split $route_output "\n"] {
-  if {[regexp {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $line -> horizontal vertical overflow]} {
-    break
-  }
-}
-if {$overflow eq ""} {
-  fail "global route printed no congestion table"
-}
-note "global route overflow: $overflow"
-step_note global_route
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -126,6 +126,28 @@ part of a changed net's base wiring that still serves its pins and route
 only the new branch, or hand the far end of a long level net to a spare
 buffer near the collector. Neither has been written or run.
 
+M05 (the commit that adds this paragraph) buffers every level net whose
+driver lies more than 40 um from its collector register: a spare BUFx4 near
+the driver takes the net and drives the register and the XOR2, so the long
+rebuilt wire hangs on a strong driver. 35 of the 108 level nets qualify, and
+the change uses 98 spares and 275 nets. The scratch route now also routes
+every net globally before it holds the others, so the changed nets' guides
+see the other nets' demand: the first detailed pass fell from 1,780 to 542
+violations on M04's edit, and the total of vias from 8,686 to 6,366. M05's
+edit was proved equal to the patched RTL (25,346 of 25,346 registers) and
+routed 275 nets clean (8,909 um, 6,806 vias, no M1 wire). The wiring
+comparison passed (136,395 other nets, 2,975,014 shapes), 242 of the 275
+nets changed on M1, and no pin broke the slew, capacitance or fanout limit
+at SS or FF. Setup stays +62.2 / +115.5 / +228.3 ps (clk_f, clk_h, clk_q)
+and hold +16.7 ps at SS and +6.7 ps at FF (flow extraction). M05 first
+routed at 8 threads; routed again at the release count of 11 threads, it
+gave the same wire length, vias, nets changed on M1 and slack at the changed
+endpoints.
+
+Keeping the base wires of a net that only gains a pin was also tried (a
+copy of the stages, not kept): the detailed router left such a net as it was
+and did not reach its new pin, so a partly routed net is not completed.
+
 4  Figures
 ==========
 

@@ -60,7 +60,7 @@ applies to a copy of the sources, an ECO stage on the base's final database
 (`make eco-finish`) and its own sign-off configuration
 (`signoff/farnham_dfe_eco.toml`), which holds the base's layers, pins,
 outline and clock tree frozen. `make signoff` builds and signs off the base,
-then the change. Runs M01 to M04 built it on V09's databases
+then the change. Runs M01 to M05 built it on V09's databases
 (`runs/m01_metal_change.rst`); its release run has not been made.
 
 Release 1.1 makes the base ready for a change in metal only: 82 spare
@@ -165,8 +165,8 @@ tree database's clock wires as one M6 layer, as the tree stage does, and
 all 45 cases gave their expected verdicts on V08's databases (run K01,
 752a391).
 
-Release 1.2, built on V09's databases in runs M01 to M04 (working tree
-after 60f269b, `runs/m01_metal_change.rst`) and not yet released:
+Release 1.2, built on V09's databases in runs M01 to M05
+(`runs/m01_metal_change.rst`) and not yet released:
 
 * The change and its review: specification section 14, review rows M1 to
   M3, the interface document's symbol field, level counters and ID.
@@ -182,22 +182,21 @@ after 60f269b, `runs/m01_metal_change.rst`) and not yet released:
   on the edited netlist before routing (25,346 of 25,346 registers, no
   undecided point), the scratch route with every other net held special
   (`flow/eco_route.tcl`), the splice (`flow/eco_splice.py`) and the finish
-  stage of the base. In M04, 63 spares, 228 nets, 0 router violations,
-  and the wiring comparison (`scripts/eco_wiring.py`, seen to fail on a
-  moved wire by `tests/moved_wire.py`) found every other net equal.
+  stage of the base. In M05, 98 spares (35 of them BUFx4 on long level
+  nets), 275 nets, 0 router violations, and the wiring comparison
+  (`scripts/eco_wiring.py`, seen to fail on a moved wire by
+  `tests/moved_wire.py`) found every other net equal.
+* The slew misses of M04 (four pins of two long level nets at SS): M05
+  buffers each level net whose driver lies more than 40 um from its
+  collector with a spare BUFx4 near the driver, and routes every net
+  globally before holding the others. No slew, capacitance or fanout miss
+  at SS or FF remains (flow extraction).
 * The frozen table of `signoff/farnham_dfe_eco.toml` lists the re-routed
   nets as its exceptions on M1 (their new V1 vias), and
   `eco/frozen_except.py` fails the stage when the edit changes other nets.
 
 Open for release 1.2:
 
-* Four pins break the slew limit of 320 ps at SS in M04, on the level nets
-  of two engines of group 4. The scratch route rebuilds each changed net
-  whole, and a level net that runs 91 um from an INVx1 came back as 124 um
-  with 113 vias (176.5 ps of slew in V09, 375 ps in M04). The fix must keep
-  the changed nets' wire short, by keeping the base wiring that still
-  serves their pins or by a spare buffer near the collector. Not written or
-  run.
 * No run has gone past the finish stage: the ECO's views, GDS, sign-off,
   own checks (digest, clock report against the base's, scan flush and
   four-state on the final netlist) and the release run at one commit are
