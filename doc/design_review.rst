@@ -288,19 +288,19 @@ S8   Spare outputs are never routed, so        minor     Every spare pin must ha
 Release 1.2 changes the function in metal only on release 1.1's base
 (Farnham-DFE Specification, section 14), so its plan was reviewed again in
 the same way, for ordinary operation, limits, mode changes and the budgets.
-The reviewers found the function itself right from end to end, and recomputed
+The review found the function itself right from end to end, and recomputed
 the Gray mapping, the collector bit positions, the direction of the counter
-exchange and the number of spares. The faults that they showed are listed
-below.
+exchange and the number of spares. The faults that it showed are listed
+below as M1 to M3; M4 and M5 were found by run M06.
 
 ===  ========================================  ========  ========================================  ==============================
 ID   Failing case                              Severity  Fix, or reason for none                   Covered by
 ===  ========================================  ========  ========================================  ==============================
 M1   An incremental route on the full routed   serious   The changed nets are routed in a scratch  wiring comparison of runs M03
-     database moves neighbouring nets and                session from the edited DEF, in which     and M04 and frozen check of
-     clock trunks whatever their wire type,              every other net, clocks included, is a    M04; the clock report against
-     and the flow's recovery from DRT-1231               special net with its shapes as special    the base's is not yet run
-     destroys and routes untouched nets                  wires, and only their wiring is spliced
+     database moves neighbouring nets and                session from the edited DEF, in which     to M07 and frozen check of M04
+     clock trunks whatever their wire type,              every other net, clocks included, is a    to M07; the clock report
+     and the flow's recovery from DRT-1231               special net with its shapes as special    against the base's differs by
+     destroys and routes untouched nets                  wires, and only their wiring is spliced   up to 0.9 ps (row M5)
      again. Moved trunks shift latency where             into the ECO database. A pin without an
      hold at FF is +6.2 ps.                              access point stops the stage. A script
                                                          compares every other net's wiring with
@@ -317,6 +317,18 @@ M3   The four-state bench and the model        serious   The patch names every f
      check fails on the first ID reply of the            and the model included, the vectors are   the patched copy; the patched
      changed netlist.                                    generated again, and the change's own     four-state bench run on V09's
                                                          checks run from the patched copy.         final netlist fails
+M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    corner rounds of run M07;
+     layer's spacing to a special wire but               spliced database, where every net is      sign-off's drc and routing
+     not the kit's corner spacing, so 68                 regular again, and each corner marker of  items of M07
+     line ends of changed nets stood within              a changed net becomes a keep-out for a
+     20 nm of held nets' corners (M2.S.6,                further round that routes only the
+     M3.S.6).                                            marked nets (specification, section
+                                                         14.4).
+M5   (run M06) Arrivals in the clock report    minor     None in metal: the clock wiring and       clock report comparison of
+     move by up to 0.9 ps, since extraction              cells are held, but a change that routes  runs M06 and M07, listed as a
+     couples each clock wire to changed                  nets beside clock wires, or removes a     miss
+     neighbours (591 clock nets change                   tie net's wire beside one, changes their
+     capacitance).                                       coupling.
 ===  ========================================  ========  ========================================  ==============================
 
 Two budget points were raised without a failing case. The exchanged

@@ -139,3 +139,44 @@ proc wire_length {wire} {
   }
   return $length
 }
+
+# Shapes of a net's special wires, in the form of wire_shapes.
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$box getViaXY]]
+      } else {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The metal boxes of a shape, a via's enclosures on routing layers included.
+# ::block and ::tech name the design.
+proc metal_boxes {shape} {
+  if {[lindex $shape 0] ne "via"} {
+    return [list $shape]
+  }
+  lassign $shape - name x y
+  set via [$::block findVia $name]
+  if {$via eq "NULL"} {
+    set via [$::tech findVia $name]
+  }
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] eq "ROUTING"} {
+      lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}

@@ -1,16 +1,18 @@
 ==========================================
-Runs M01 to M04: the change of release 1.2
+Runs M01 to M08: the change of release 1.2
 ==========================================
 
-Runs M01 to M04 built the metal-only change of release 1.2 (Farnham-DFE
+Runs M01 to M08 built the metal-only change of release 1.2 (Farnham-DFE
 Specification, section 14) on the final database of run V09, release 1.1
 as rebuilt from 33d2a45. The base stages were taken as V09 left them: a copy
 of V09's build folder, whose stage keys the working tree matched, so
 ``make`` redid none of them. Each run is one pass of ``make eco-finish``
 (patched copy, synthesis of the patched RTL, edit, equivalence before
 routing, scratch route, splice, finish) with the working tree of the time,
-at THREADS=8. No run is of a commit, and none ran sign-off beyond the
-equivalence item.
+at THREADS=8 up to M05 and 11 from then on. M06 is of commit c35193c and
+the only one that ran the ECO's views, GDS, full sign-off and own checks;
+M01 to M05 ran sign-off's equivalence item alone, and M04 and M05 its
+frozen item too.
 
 1  Edit point of the statistics
 ===============================
@@ -148,42 +150,138 @@ Keeping the base wires of a net that only gains a pin was also tried (a
 copy of the stages, not kept): the detailed router left such a net as it was
 and did not reach its new pin, so a partly routed net is not completed.
 
+M06 took M05's route at the stage inputs of c35193c (11 threads) through
+``make eco-views``, ``make eco-gds`` and ``make eco-signoff THREADS=15
+SIGNOFF_ARGS=--record``. Sign-off failed on two checks of the same cause and
+passed the other 27, frozen (8 of 8), equiv (6 of 6), rtl, bench, gatesim,
+slack (36 of 36), electrical, lvs and goals (8 of 8) among them::
+
+    FAIL  drc          3 of 5 items passed, 1393 s
+            fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 18 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+            note: the deck ran on 107 of the die's 532 windows; --seed draws others
+    FAIL  routing      5 of 7 items passed, 2417 s
+            fail rules/Corner_Spacing/M2: 6 in .../routing/violations.txt: _059710_ and spare_engine_53_low_3 ...
+            fail rules/Corner_Spacing/M3: 62 in .../routing/violations.txt: _001837_ and _050428_ ...
+    SIGNOFF FAIL farnham_dfe_eco (not signed off): 27 passed; failed: routing, drc
+
+Each of the 68 markers lies between a changed net and a held net: a line end
+of the changed net stands diagonally within 20 nm of a held net's line end
+on the adjacent track (for example 18 nm across and 2 nm along M3). The
+scratch router keeps the layer's spacing to a special wire but not the
+corner spacing of the kit's LEF. The router's own checker
+(``drt::check_drc``) run on the scratch database finds none of them, and run
+on the spliced database, where every net is a regular net again, finds the
+same 68 (6 on M2, 62 on M3) in 166 s over the die. The checker also marks 80
+corners and 545 markers of other kinds that touch no changed net; these lie
+between nets whose wiring equals the base's, the same checker gives 627
+such markers (80 corners) on V09's final database, and sign-off's routing
+check reports none of them in either. Six markers of other kinds name one changed net alone,
+at one place where a VIA23 and a VIA34 stack inside an M3 wire; the merged
+layout has no gap there.
+
+The own checks of the change (``make eco-checks``) passed 9 of 9 from the
+patched copy on M06's build: scan flush, four-state, Vt share, utilization,
+keep-out, layout digest (equal to ``runs/layout_digest.txt``), spare access,
+clock report and crossing report. The clock report then failed its
+comparison with the base's: the tree, its sinks and the sinks named as
+latest and earliest are the same, but arrivals differ by up to 0.9 ps at SS
+(clk_h insertion 342.1 ps in V09, 343.0 ps in M06; skew 54.5 and 54.6 ps).
+The clock wiring is held, and its cells are frozen (the frozen check's
+clock_tree item passed), but the extraction couples each clock wire to its
+neighbours: the SPEF of M06 gives 591 clock nets another capacitance than
+V09's, up to 0.78 fF more on ``clk_h_trunk_1_net`` (10.52 to 11.30 fF), where
+a changed net now runs beside a clock wire or a removed tie net no longer
+does.
+
+M07 ran the corner rounds of ``flow/eco_route.sh`` in ``make eco-finish
+THREADS=11`` on the working tree after c35193c. Round 0 repeated M05's route
+(275 nets, 8,909 um, 6,806 vias), and the checker found the same 68 corners
+on 54 changed nets in 166 s (26.4 GB peak). Round 1 routed those 54 nets
+again from the spliced DEF, with 68 keep-outs, and ended after 62 passes
+with violations, so the stage failed. A first form of the keep-out, the
+marker's box grown by 3 nm on each side, left 8 violations, all at M2
+landings of pin vias: shorts with the keep-outs, end-of-line keep-outs and
+one short between ``spare_engine_38_low_3`` and a held net. The keep-out
+covered the changed net's own landing, and the router kept the same access
+point. The second form, a 6 nm square around the held net's corner alone,
+left 6 violations on four nets::
+
+    violation type: Metal Spacing
+            srcs: obstruction:  net:u_packet_decoder.id_select
+            bbox = (115.7600, 144.5070) - (115.7660, 144.5220) on Layer M2
+    violation type: Short
+            srcs: net:_059707_ net:spare_engine_53_low_3
+            bbox = (124.6940, 147.0240) - (124.7310, 147.0420) on Layer M2
+
+with the other four on ``spare_engine_38_low_3`` and level bit 0 of engine 4
+of group 1. Each of the four nets lands a VIA12 on a spare's or a
+register's pin next to the line end of a held M2 wire on the adjacent
+track, 3 to 8 nm across and 18 nm apart. The router kept each pin's
+preferred access point, which lies inside the corner spacing of the held
+wire whatever the route above it. How the base reached these pins, and
+whether another access point of each keeps the corner spacing, was not
+read. Ways still open: a pin of a symmetric gate taken in the other input's
+place, more access points for the router to choose from, or a tie net that
+only loses pins kept in its base wiring, trimmed at the taken pins, in
+place of being routed whole.
+
 4  Figures
 ==========
 
-The figures of M03 and M04 are set beside V09's below. They come from the
+The figures of M03 to M05 are set beside V09's below. They come from the
 flow's own extraction and timing reports, one corner a session, and are not
-sign-off's.
+sign-off's. M06 has M05's route.
 
-======================================  ==========  ==========  ==========
-Figure                                  V09 (base)  M03         M04
-======================================  ==========  ==========  ==========
-Spares used                             -           63          63
-Nets routed again                       -           227         228
-Wire of those nets (um)                 -           9,039       8,315
-Setup at SS, clk_f (ps)                 +62.1       +62.1       +62.2
-Setup at SS, clk_h (ps)                 +115.5      +114.7      +115.9
-Setup at SS, clk_q (ps)                 +319.5      +216.9      +217.0
-Hold at SS (ps)                         +17.2       +17.2       +17.2
-Hold at FF (ps)                         +6.2        +6.5        +6.3
-Pins over the slew limit at SS          0           4           4
-Other nets' wiring against the base     -           equal       equal
-======================================  ==========  ==========  ==========
+======================================  ==========  ==========  ==========  ==========
+Figure                                  V09 (base)  M03         M04         M05
+======================================  ==========  ==========  ==========  ==========
+Spares used                             -           63          63          98
+Nets routed again                       -           227         228         275
+Wire of those nets (um)                 -           9,039       8,315       8,909
+Setup at SS, clk_f (ps)                 +62.1       +62.1       +62.2       +62.2
+Setup at SS, clk_h (ps)                 +115.5      +114.7      +115.9      +115.5
+Setup at SS, clk_q (ps)                 +319.5      +216.9      +217.0      +228.3
+Hold at SS (ps)                         +17.2       +17.2       +17.2       +16.7
+Hold at FF (ps)                         +6.2        +6.5        +6.3        +6.7
+Pins over the slew limit at SS          0           4           4           0
+Other nets' wiring against the base     -           equal       equal       equal
+======================================  ==========  ==========  ==========  ==========
 
 The clk_q figure moves from +319.5 to +217 ps because the ID bits now pass
 the decode and its 60 um wires. The changed endpoints (``make eco-finish``,
-``scripts/changed_paths.tcl``) read as below in M04, beside V09's.
+``scripts/changed_paths.tcl``) read as below in M04 and M05, beside V09's.
 
-======================  ===============  ===============  ===============  ===============
-Endpoints               Setup SS, V09    Setup SS, M04    Hold FF, V09     Hold FF, M04
-======================  ===============  ===============  ===============  ===============
-Symbol bit 0 (clk_h)    +686.2 ps        +538.4 ps        +52.0 ps         +88.0 ps
-Levels 2, 3 (clk_f)     +140.1 ps        +134.1 ps        +47.8 ps         +47.7 ps
-ID bits 1, 0 (clk_q)    +375.0 ps        +217.0 ps        +34.3 ps         +87.5 ps
-======================  ===============  ===============  ===============  ===============
+======================  ===============  ===============  ===============  ===============  ===============  ===============
+Endpoints               Setup SS, V09    Setup SS, M04    Setup SS, M05    Hold FF, V09     Hold FF, M04     Hold FF, M05
+======================  ===============  ===============  ===============  ===============  ===============  ===============
+Symbol bit 0 (clk_h)    +686.2 ps        +538.4 ps        +535.2 ps        +52.0 ps         +88.0 ps         +85.4 ps
+Levels 2, 3 (clk_f)     +140.1 ps        +134.1 ps        +134.8 ps        +47.8 ps         +47.7 ps         +47.6 ps
+ID bits 1, 0 (clk_q)    +375.0 ps        +217.0 ps        +228.3 ps        +34.3 ps         +87.5 ps         +83.9 ps
+======================  ===============  ===============  ===============  ===============  ===============  ===============
 
 The worst setup of the block and of every clock stays where V09 has it
-(+62.1 ps at SS on the counters), and the worst hold at FF is +6.3 ps.
+(+62.1 ps at SS on the counters), and the worst hold at FF is +6.3 ps in M04
+and +6.7 ps in M05.
+
+Sign-off's timing of M06 (``build/signoff/farnham_dfe_eco/report.json``),
+against V09's sign-off and the reserve of +25 ps setup and +5 ps hold:
+
+===============  ==============  ==============  ==============
+Mode, corner     Setup, M06      Hold, M06       Hold, V09
+===============  ==============  ==============  ==============
+func, SS         +62.2 ps        +16.7 ps        +17.2 ps
+func, TT         +316.1 ps       +15.3 ps        +15.3 ps
+func, FF         +397.4 ps       +6.7 ps         +6.2 ps
+shift, SS        +7,111.8 ps     +30.5 ps        +30.5 ps
+shift, TT        +7,238.2 ps     +15.3 ps        +15.3 ps
+shift, FF        +7,303.3 ps     +6.7 ps         +6.2 ps
+===============  ==============  ==============  ==============
+
+V09's worst setup at SS is +62.1 ps, of both modes (its record).
+
+Both reserves hold in M06: setup +62.2 ps (reserve +25 ps) and hold +6.7 ps
+at FF (reserve +5 ps).
 
 5  Frozen check
 ===============
@@ -215,8 +313,8 @@ written again.
 6  Not run
 ==========
 
-No run went past the finish stage: the ECO's views, GDS, full sign-off and
-own checks (digest, clock report against the base's, scan flush) have not
-been run, and ``runs/signoff.csv`` holds no figures of the change yet. The
-four-state bench of the patched copy passed on M04's final netlist. The
-frozen check was run alone on M04's final database (section 5).
+No route of the change has yet passed sign-off's drc and routing items, so
+``runs/signoff.csv`` holds M06's figures of the change (``--record``, a run
+that failed), and no release run of 1.2 has started. The layout picture and
+the generated tables of the change (``runs/m06_layout.png``,
+``doc/used_spares.rst``, the island table) are of M06's database.

@@ -77,4 +77,7 @@ M01  none        metal ECO, V09  4 shorts at spare outputs       -         -    
 M02  none        metal ECO, V09  1 short at a tie net            -         -          0         1 (router)      225 nets          m01_metal_change.rst
 M03  none        metal ECO, V09  +62.1 / +114.7 / +216.9         0         +6.5 FF    0         0 (router)      227 nets          m01_metal_change.rst
 M04  none        metal ECO, V09  +62.2 / +115.9 / +217.0         0         +6.3 FF    0         0 (router)      228 nets          m01_metal_change.rst
+M05  c35193c     metal ECO, V09  +62.2 / +115.5 / +228.3         0         +6.7 FF    0         0 (router)      275 nets          m01_metal_change.rst
+M06  c35193c     sign-off, FAIL  +62.2 (SS, all clocks)          0         +6.7 FF    0         68 (corners)    275 nets          m01_metal_change.rst
+M07  none        corner rounds   round 1 left 6 violations       -         -          0         6 (router)      54 nets again     m01_metal_change.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================

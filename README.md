@@ -60,8 +60,11 @@ applies to a copy of the sources, an ECO stage on the base's final database
 (`make eco-finish`) and its own sign-off configuration
 (`signoff/farnham_dfe_eco.toml`), which holds the base's layers, pins,
 outline and clock tree frozen. `make signoff` builds and signs off the base,
-then the change. Runs M01 to M05 built it on V09's databases
-(`runs/m01_metal_change.rst`); its release run has not been made.
+then the change. Runs M01 to M08 built it on V09's databases
+(`runs/m01_metal_change.rst`). Its sign-off does not pass yet: the route of
+the changed nets breaks the kit's corner spacing against held nets (run
+M06), and the rounds that route those nets again leave four nets at M2
+landings (runs M07, M08). Its release run has not been made.
 
 Release 1.1 makes the base ready for a change in metal only: 82 spare
 islands of 30 cells are placed and fixed before global placement
@@ -78,28 +81,31 @@ again with the release bars in V07) and release 1.1's (run V09, a clean
 build of commit 33d2a45 with the release bars, record
 `runs/v09_release.rst`). Every figure of V09 equals that of V08, the first
 build of release 1.1 at the stage inputs of 72816f3
-(`runs/v08_signoff.rst`), where a row names V08. Figures that rest on the
-RAMs' typical-only timing views are estimates.
+(`runs/v08_signoff.rst`), where a row names V08. The last column gives the
+change of release 1.2 as run M06 built and judged it on V09's databases
+(`runs/m01_metal_change.rst`); it has not passed sign-off and is not a
+release. Figures that rest on the RAMs' typical-only timing views are
+estimates.
 
-| Target | Specification | Release 1.0 (V06) | Release 1.1 (V09) |
-|---|---|---|---|
-| Throughput | 25 symbols per clk_f | 25.0 | 25.0 (B06) |
-| Bench, coverage, mutants | every run; 90 % lines and branches; 26 of 30, 14 of 20 | 11 of 11; 98.3 %, 98.5 %; 27 of 30, 19 of 20 | the same (B06, on the RTL of 465123e) |
-| Cells | about 117,000 at synthesis | 119,623; 129,622 routed | 121,405; 137,718 routed, of them 2,079 tree, 8,126 hold, 1,829 repair buffers and 2,460 spare cells |
-| Spare islands | 82 islands of about 28 cells, every pin reachable | - | 82 islands of 30 cells, 308.5 um2; 7,380 of 7,380 pins with an access point |
-| Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS, worst of both modes, on the link statistics (sign-off) |
-| Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / +15.3 / +6.2 ps at SS / TT / FF (func), +30.5 / +15.3 / +6.2 ps (shift); reserve met |
-| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | routed, extracted: skew 48.9 / 54.5 / 48.2 ps, insertion 324.7 / 342.1 / 322.7 ps, means +16.2 / -10.2 ps at SS |
-| Outline | 3:2 at 53.5 % to 54.5 %, die at most 51,500 um2 | 272.16 x 181.44 um, 54.16 % | 275.40 x 183.60 um (50,563 um2), 54.50 % (54.499 %, inside by 1 um2 of cells) |
-| Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck 0 markers beyond the stock-block rules (107 of 532 windows) |
-| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | passes with scan_en and test_mode at 0; 16 of 78,000 compare points on random cycles |
-| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | flush passes on every chain of the final netlist (796 to 1,810 flip-flops); 328 spare flip-flops on no chain |
-| Crossings | every path between the clocks timed | every pair at its single-cycle relation | every pair at its single-cycle relation; 328 spare clocks, tied low, left out |
-| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | pass: worst slew 286.8 ps, capacitance 19.7 of 23.0 fF; clock slew 49.5 ps at TT |
-| Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | 2.38 / 2.23 % (estimate), 115.1 mW at TT (estimate) |
-| SLVT share | 28 % or less | 1.42 % of cells | 1.36 % of cells |
-| Layout digest | a rebuild matches the release | - | V09's final database matches V08's digest (`runs/layout_digest.txt`) in all 48 tiles, the master counts, die, core and rows |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 29 passed with the release bars; own checks 9 of 9 |
+| Target | Specification | Release 1.0 (V06) | Release 1.1 (V09) | 1.2 change, run M06 (not released) |
+|---|---|---|---|---|
+| Throughput | 25 symbols per clk_f | 25.0 | 25.0 (B06) | 25.0 (M06 sign-off bench) |
+| Bench, coverage, mutants | every run; 90 % lines and branches; 26 of 30, 14 of 20 | 11 of 11; 98.3 %, 98.5 %; 27 of 30, 19 of 20 | the same (B06, on the RTL of 465123e) | 12 of 12 runs on the patched RTL (16 of 16 bench items); 98.3 %, 98.5 %; 27 of 30, 19 of 20 |
+| Cells | about 117,000 at synthesis | 119,623; 129,622 routed | 121,405; 137,718 routed, of them 2,079 tree, 8,126 hold, 1,829 repair buffers and 2,460 spare cells | 137,718 routed, as 1.1: 98 spares used (54 XOR2, 35 BUFx4, 3 NAND2, 4 NOR2, 1 XOR2 and 1 INV of the ID), none added, removed, resized or moved (frozen check) |
+| Spare islands | 82 islands of about 28 cells, every pin reachable | - | 82 islands of 30 cells, 308.5 um2; 7,380 of 7,380 pins with an access point | the same 82 islands; used spares in `doc/used_spares.rst` and the island table |
+| Setup | 0 or better at SS with 5 % OCV; reserve +25 ps | +9.1 ps (estimate) | +62.1 ps at SS, worst of both modes, on the link statistics (sign-off) | +62.2 ps at SS (sign-off); changed endpoints +535.2 / +134.8 / +228.3 ps (flow extraction) |
+| Hold | 0 or better at SS, TT and FF; reserve +5 ps | +14.8 / +9.0 / +2.3 ps | +17.2 / +15.3 / +6.2 ps at SS / TT / FF (func), +30.5 / +15.3 / +6.2 ps (shift); reserve met | +16.7 / +15.3 / +6.7 ps at SS / TT / FF (func), +30.5 / +15.3 / +6.7 ps (shift); reserve met |
+| Clock skew, insertion, match | 80 ps; 350 / 420 / 420 ps; 40 ps | skew 44.2 / 68.1 / 34.9 ps, insertion 321.2 / 355.9 / 310.0 ps, means +21.7 / -12.2 ps (routed, SS) | routed, extracted: skew 48.9 / 54.5 / 48.2 ps, insertion 324.7 / 342.1 / 322.7 ps, means +16.2 / -10.2 ps at SS | tree frozen; extracted arrivals up to 0.9 ps off 1.1's (coupling to changed wires), so the clock report comparison fails |
+| Outline | 3:2 at 53.5 % to 54.5 %, die at most 51,500 um2 | 272.16 x 181.44 um, 54.16 % | 275.40 x 183.60 um (50,563 um2), 54.50 % (54.499 %, inside by 1 um2 of cells) | as 1.1 (frozen: ports, pins, pin order, outline) |
+| Routing | no DRC marker, no antenna violation | router 0, deck 0 | router 0 after route and ECO, 0 antenna; deck 0 markers beyond the stock-block rules (107 of 532 windows) | FAIL: 68 corners of changed nets against held nets (router checker), 21 M2.S.6 / M3.S.6 markers in the deck's 107 windows |
+| RTL against the final netlist | equal | passes with scan_en and test_mode at 0; 16 of 77,973 compare points on random cycles | passes with scan_en and test_mode at 0; 16 of 78,000 compare points on random cycles | passes against the patched RTL; equivalence 6 of 6 with no undecided point |
+| Scan | 16 chains, balanced, no domain crossed | flush passes on every chain (796 to 1,806 flip-flops) | flush passes on every chain of the final netlist (796 to 1,810 flip-flops); 328 spare flip-flops on no chain | flush passes on the final netlist (chains of 1.1) |
+| Crossings | every path between the clocks timed | every pair at its single-cycle relation | every pair at its single-cycle relation; 328 spare clocks, tied low, left out | passes, as 1.1 |
+| Electrical | Liberty's slew and capacitance limits, a buffer at each port | pass, worst slew 288.1 ps | pass: worst slew 286.8 ps, capacitance 19.7 of 23.0 fF; clock slew 49.5 ps at TT | pass (13 of 13 items) |
+| Static IR drop, power | 3 % per rail; - | 2.21 / 2.49 % (estimate), 114.1 mW at TT (estimate) | 2.38 / 2.23 % (estimate), 115.1 mW at TT (estimate) | 2.38 % (estimate), 115.2 mW at TT (estimate) |
+| SLVT share | 28 % or less | 1.42 % of cells | 1.36 % of cells | as 1.1 |
+| Layout digest | a rebuild matches the release | - | V09's final database matches V08's digest (`runs/layout_digest.txt`) in all 48 tiles, the master counts, die, core and rows | M06's final database matches `runs/layout_digest.txt` |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 passed with the release bars (V07) | SIGNOFF PASS, 29 passed with the release bars; own checks 9 of 9 | SIGNOFF FAIL, 27 passed; failed: drc, routing (M06) |
 
 ## Hand-off views
 
@@ -165,8 +171,9 @@ tree database's clock wires as one M6 layer, as the tree stage does, and
 all 45 cases gave their expected verdicts on V08's databases (run K01,
 752a391).
 
-Release 1.2, built on V09's databases in runs M01 to M05
-(`runs/m01_metal_change.rst`) and not yet released:
+Release 1.2, built on V09's databases in runs M01 to M08
+(`runs/m01_metal_change.rst`) and not yet released, has these parts in
+place:
 
 * The change and its review: specification section 14, review rows M1 to
   M3, the interface document's symbol field, level counters and ID.
@@ -194,13 +201,41 @@ Release 1.2, built on V09's databases in runs M01 to M05
 * The frozen table of `signoff/farnham_dfe_eco.toml` lists the re-routed
   nets as its exceptions on M1 (their new V1 vias), and
   `eco/frozen_except.py` fails the stage when the edit changes other nets.
+  In M06's sign-off the frozen check passed 8 of 8 (no cell added,
+  removed, resized or moved; 275 nets routed again), equivalence 6 of 6
+  with no undecided point, and the setup and hold reserves held (+62.2 ps
+  at SS, +6.7 ps at FF).
+* The ECO's views, GDS, own checks from the patched copy (9 of 9 in M06:
+  scan flush and four-state on the changed netlist, layout digest equal to
+  `runs/layout_digest.txt`), the used-spare table `doc/used_spares.rst` and
+  the island table with used spares (generated from M06's database by
+  `make eco-tables`), and the layout picture with used spares
+  (`runs/m06_layout.png`).
 
 Open for release 1.2:
 
-* No run has gone past the finish stage: the ECO's views, GDS, sign-off,
-  own checks (digest, clock report against the base's, scan flush and
-  four-state on the final netlist) and the release run at one commit are
-  still to come, and `runs/signoff.csv` holds no figures of the change.
+* Corner spacing (review row M4): the scratch router keeps the layer's
+  spacing to held nets but not the kit's corner spacing, and M06's sign-off
+  failed on 68 such corners (drc: 21 M2.S.6 and M3.S.6 markers in the
+  deck's 107 windows; routing: 6 on M2, 62 on M3). The corner rounds of
+  `flow/eco_route.sh` and `flow/eco_drc.tcl` find them on the spliced
+  database and route the marked nets again with keep-outs at the held
+  corners. In M07 the second round left 6 violations on four nets whose
+  VIA12 landings on M2 sit within the corner spacing of a held wire's line
+  end, so `make eco-route` now stops there. Not yet tried: the other input
+  of a symmetric gate, more access points, or a tie net kept in its base
+  wiring and trimmed.
+* The clock report of the change differs from the base's by up to 0.9 ps of
+  arrival at SS (review row M5): the clock cells and wiring are frozen, but
+  extraction couples 591 clock nets to changed neighbours. The comparison
+  in `make eco-checks` fails on it. One run (M06) measured it; equality
+  would need no changed wire near any clock wire, which a change of this
+  kind cannot give.
+* M06's sign-off passed 27 checks (frozen, equiv, rtl, bench, gatesim,
+  slack, electrical, lvs and goals among them) and its own checks 9 of 9,
+  but no route of the change has passed drc and routing, so the release
+  run at one commit, the releases table row and the rebuild of 1.2 are
+  still to come. `runs/signoff.csv` holds M06's figures of the change.
 * The spare flip-flop procedure (clock leaf, metal stitching, flush of the
   longer chain) is not exercised by this change.
 
@@ -271,7 +306,7 @@ as a listed miss. `make signoff` then builds and judges the change of
 release 1.2 (`make eco-signoff`): the patched copy (`make eco-source`), the
 patched RTL synthesized again (`make eco-synth`), the edit and its
 equivalence before routing (`make eco-edit`, `make eco-equiv`), the scratch
-route and splice (`make eco-route`), the finish stage with the wiring
+route and splice with the corner rounds (`make eco-route`), the finish stage with the wiring
 comparison and the slack of the changed endpoints (`make eco-finish`), the
 views and GDS (`make eco-views`, `make eco-gds`), `signoff run
 signoff/farnham_dfe_eco.toml`, and the own checks from the patched copy on
