@@ -226,6 +226,17 @@ place, more access points for the router to choose from, or a tie net that
 only loses pins kept in its base wiring, trimmed at the taken pins, in
 place of being routed whole.
 
+M08 repeated M07 with the M2 corners left out of the rounds (a local change
+of ``flow/eco_drc.tcl`` under ``SKIP_M2``, not committed, and one further
+round), to see whether the corners on M3 close. Round 0 gave the same route
+and 68 corners. Round 1 routed the 51 nets of the 62 corners on M3 again
+with 62 keep-outs, clean after 4 passes (215, 4, 2, 0 violations), 2,680 um
+and 1,936 vias for those nets. Its check then found 14 corners of changed
+nets on 9 nets, none at the 62 places of round 0, besides the six on M2
+that M07 could not close (one of them a new one, on ``_002692_``). One round
+thus took the corners that the rounds can close from 62 to 14; the M2
+landings are the open part.
+
 4  Figures
 ==========
 

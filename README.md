@@ -222,15 +222,16 @@ Open for release 1.2:
   database and route the marked nets again with keep-outs at the held
   corners. In M07 the second round left 6 violations on four nets whose
   VIA12 landings on M2 sit within the corner spacing of a held wire's line
-  end, so `make eco-route` now stops there. Not yet tried: the other input
-  of a symmetric gate, more access points, or a tie net kept in its base
-  wiring and trimmed.
+  end, so `make eco-route` now stops there. In M08, with the M2 corners
+  left out, one round took the 62 corners on M3 to 14. Not yet tried for
+  the M2 landings: the other input of a symmetric gate, more access points,
+  or a tie net kept in its base wiring and trimmed at the taken pins.
 * The clock report of the change differs from the base's by up to 0.9 ps of
   arrival at SS (review row M5): the clock cells and wiring are frozen, but
   extraction couples 591 clock nets to changed neighbours. The comparison
-  in `make eco-checks` fails on it. One run (M06) measured it; equality
-  would need no changed wire near any clock wire, which a change of this
-  kind cannot give.
+  in `make eco-checks` fails on it. One run (M06) measured it. Equality
+  would need no new or removed wire within coupling distance of any clock
+  wire; that is reasoned from the extraction, not tried in a run.
 * M06's sign-off passed 27 checks (frozen, equiv, rtl, bench, gatesim,
   slack, electrical, lvs and goals among them) and its own checks 9 of 9,
   but no route of the change has passed drc and routing, so the release
