@@ -1,8 +1,8 @@
 ==========================================
-Runs M01 to M08: the change of release 1.2
+Runs M01 to M09: the change of release 1.2
 ==========================================
 
-Runs M01 to M08 built the metal-only change of release 1.2 (Farnham-DFE
+Runs M01 to M09 built the metal-only change of release 1.2 (Farnham-DFE
 Specification, section 14) on the final database of run V09, release 1.1
 as rebuilt from 33d2a45. The base stages were taken as V09 left them: a copy
 of V09's build folder, whose stage keys the working tree matched, so
@@ -236,6 +236,12 @@ nets on 9 nets, none at the 62 places of round 0, besides the six on M2
 that M07 could not close (one of them a new one, on ``_002692_``). One round
 thus took the corners that the rounds can close from 62 to 14; the M2
 landings are the open part.
+
+M09 ran the rounds with the router's ``-clean_patches`` option (a local
+change of ``flow/eco_route.tcl``, not committed), since a 5 nm M2 piece
+stands beside some of the landings. Round 0 gave the same 68 corners, and
+round 1 stayed at 8 violations after 40 passes, against 6 in M07 with the
+same keep-outs, so it was stopped. The option does not remove the piece.
 
 4  Figures
 ==========
