@@ -317,12 +317,12 @@ M3   The four-state bench and the model        serious   The patch names every f
      check fails on the first ID reply of the            and the model included, the vectors are   the patched copy; the patched
      changed netlist.                                    generated again, and the change's own     four-state bench run on V09's
                                                          checks run from the patched copy.         final netlist fails
-M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    corner rounds of run M07;
-     layer's spacing to a special wire but               spliced database, where every net is      sign-off's drc and routing
-     not the kit's corner spacing, so 68                 regular again, and each corner marker of  items of M07
-     line ends of changed nets stood within              a changed net becomes a keep-out for a
-     20 nm of held nets' corners (M2.S.6,                further round that routes only the
-     M3.S.6).                                            marked nets (specification, section
+M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    open: corner rounds of runs
+     layer's spacing to a special wire but               spliced database, where every net is      M07 to M09 leave four M2
+     not the kit's corner spacing, so 68                 regular again, and each corner marker of  landings; the line-end patch
+     line ends of changed nets stood within              a changed net becomes a keep-out for a    of run M10 closes all 68 by
+     20 nm of held nets' corners (M2.S.6,                further round that routes only the        the router's checker, not yet
+     M3.S.6).                                            marked nets (specification, section       in the flow or signed off
                                                          14.4).
 M5   (run M06) Arrivals in the clock report    minor     None in metal: the clock wiring and       clock report comparison of
      move by up to 0.9 ps, since extraction              cells are held, but a change that routes  runs M06 and M07, listed as a

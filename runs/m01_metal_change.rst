@@ -1,8 +1,8 @@
 ==========================================
-Runs M01 to M09: the change of release 1.2
+Runs M01 to M10: the change of release 1.2
 ==========================================
 
-Runs M01 to M09 built the metal-only change of release 1.2 (Farnham-DFE
+Runs M01 to M10 built the metal-only change of release 1.2 (Farnham-DFE
 Specification, section 14) on the final database of run V09, release 1.1
 as rebuilt from 33d2a45. The base stages were taken as V09 left them: a copy
 of V09's build folder, whose stage keys the working tree matched, so
@@ -242,6 +242,24 @@ change of ``flow/eco_route.tcl``, not committed), since a 5 nm M2 piece
 stands beside some of the landings. Round 0 gave the same 68 corners, and
 round 1 stayed at 8 violations after 40 passes, against 6 in M07 with the
 same keep-outs, so it was stopped. The option does not remove the piece.
+
+M10 tried a fix in metal on the spliced database of round 0 (M06's route)
+instead of routing again: for each of the 68 corner markers, the changed
+net's shape whose corner stands diagonal to the held corner is lengthened
+along its track, by a patch of its own width, to 1 nm past the held corner,
+so that the two line ends run side by side at the layer's spacing instead of
+meeting corner to corner (a script of the working tree, not committed; no
+other net is touched). The router's checker over the die then found no
+corner marker on a changed net, no new marker of another kind on one (the
+six at the via stack stay), and the 625 markers on other nets unchanged::
+
+    before: 699 markers, on changed nets Corner Spacing 62 (M3) and 6 (M2)
+    after:  631 markers, on changed nets Corner Spacing 0
+
+A first pass chose the direction of six patches wrongly where the two line
+ends stood level, and a second form of the script took it from the side of
+the changed shape that carries the corner. Sign-off's deck has not judged
+this database yet.
 
 4  Figures
 ==========

@@ -60,7 +60,7 @@ applies to a copy of the sources, an ECO stage on the base's final database
 (`make eco-finish`) and its own sign-off configuration
 (`signoff/farnham_dfe_eco.toml`), which holds the base's layers, pins,
 outline and clock tree frozen. `make signoff` builds and signs off the base,
-then the change. Runs M01 to M09 built it on V09's databases
+then the change. Runs M01 to M10 built it on V09's databases
 (`runs/m01_metal_change.rst`). Its sign-off does not pass yet: the route of
 the changed nets breaks the kit's corner spacing against held nets (run
 M06), and the rounds that route those nets again leave four nets at M2
@@ -171,7 +171,7 @@ tree database's clock wires as one M6 layer, as the tree stage does, and
 all 45 cases gave their expected verdicts on V08's databases (run K01,
 752a391).
 
-Release 1.2, built on V09's databases in runs M01 to M09
+Release 1.2, built on V09's databases in runs M01 to M10
 (`runs/m01_metal_change.rst`) and not yet released, has these parts in
 place:
 
@@ -224,9 +224,11 @@ Open for release 1.2:
   VIA12 landings on M2 sit within the corner spacing of a held wire's line
   end, so `make eco-route` now stops there. In M08, with the M2 corners
   left out, one round took the 62 corners on M3 to 14. The router's
-  `-clean_patches` did not help (M09). Not yet tried for the M2 landings:
-  the other input of a symmetric gate, more access points, or a tie net
-  kept in its base wiring and trimmed at the taken pins.
+  `-clean_patches` did not help (M09). In M10 a script of the working tree
+  lengthened each changed line end 1 nm past the held corner on the
+  spliced database, with no new route, and the router's checker then
+  found none of the 68 corners and no new marker on a changed net. That
+  step is not yet part of the flow, and sign-off has not judged it.
 * The clock report of the change differs from the base's by up to 0.9 ps of
   arrival at SS (review row M5): the clock cells and wiring are frozen, but
   extraction couples 591 clock nets to changed neighbours. The comparison
