@@ -317,13 +317,14 @@ M3   The four-state bench and the model        serious   The patch names every f
      check fails on the first ID reply of the            and the model included, the vectors are   the patched copy; the patched
      changed netlist.                                    generated again, and the change's own     four-state bench run on V09's
                                                          checks run from the patched copy.         final netlist fails
-M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    open: corner rounds of runs
-     layer's spacing to a special wire but               spliced database, where every net is      M07 to M09 leave four M2
-     not the kit's corner spacing, so 68                 regular again, and each corner marker of  landings; the line-end patch
-     line ends of changed nets stood within              a changed net becomes a keep-out for a    of run M10 closes all 68 by
-     20 nm of held nets' corners (M2.S.6,                further round that routes only the        the router's checker, not yet
-     M3.S.6).                                            marked nets (specification, section       in the flow or signed off
-                                                         14.4).
+M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    line-end patches of run M11
+     layer's spacing to a special wire but               spliced database, where every net is      (router's checker); sign-off
+     not the kit's corner spacing, so 68                 regular again, and each changed line end  of them not yet run
+     line ends of changed nets stood within              at such a corner runs on, at its own
+     20 nm of held nets' corners (M2.S.6,                width, 1 nm past the held corner; a
+     M3.S.6).                                            second check must find none (section
+                                                         14.4). Keep-out rounds (runs M07 to M09)
+                                                         left four M2 landings.
 M5   (run M06) Arrivals in the clock report    minor     None in metal: the clock wiring and       clock report comparison of
      move by up to 0.9 ps, since extraction              cells are held, but a change that routes  runs M06 and M07, listed as a
      couples each clock wire to changed                  nets beside clock wires, or removes a     miss

@@ -1702,24 +1702,23 @@ The stage runs on the base's final database in these steps:
    and no other net is destroyed or routed again.
 4. Splice. Only the changed nets' wiring is copied from the scratch database
    into the edited database, and checked shape by shape.
-5. Corner rounds. The router keeps the layer's spacing to a special wire but
-   not the corner spacing of the kit's LEF (20 nm on M2 and M3, 40 nm
+5. Corner patches. The router keeps the layer's spacing to a special wire
+   but not the corner spacing of the kit's LEF (20 nm on M2 and M3, 40 nm
    above), so a changed net may end diagonally too close to a held net's
-   corner. The router's own checker, run over the spliced database, where
-   every net is a regular net again, finds these corners. Each corner
-   marker between a changed net and a held net becomes a keep-out, a square
-   around the held net's corner whose half side is the layer's corner
-   spacing less its spacing and 1 nm more, so that a net held at the
-   layer's spacing from the keep-out keeps the corner spacing from the
-   corner. The next round starts from the spliced database's DEF, routes
-   again only the marked nets with every keep-out found so far, as in step
-   3, and splices them in place of their wiring. Between two changed nets
-   both are routed again, without a keep-out. The stage fails if a corner
-   marker on a changed net is left after the fourth further round, or if a
-   round's route leaves a violation. Markers of other kinds on changed nets
-   are listed in the round's report and left to sign-off's deck. On 1.1's
-   base the rounds do not yet close the corners at the M2 landings of four
-   nets (runs M07 and M08).
+   corner on the adjacent track. The router's own checker, run over the
+   spliced database, where every net is a regular net again, finds these
+   corners. For each corner between a changed net and a held net, the
+   changed net's shape that carries the corner is lengthened along its
+   layer's direction, at its own width, to 1 nm past the held corner, so
+   that the two line ends run side by side at the layer's spacing. No net
+   is routed again and no other net is touched. A second check must find
+   no such corner, or the stage fails; a corner between two changed nets
+   fails it too. Markers of other kinds on changed nets are listed in the
+   check's report and left to sign-off's deck. Keep-outs around the held
+   corners with a further route of the marked nets were tried first (runs
+   M07 to M09): held at the layer's spacing, a keep-out that forbids the
+   diagonal end also forbids the legal side-by-side run, and four M2
+   landings could not be closed.
 6. Finish. The finish stage of the base writes the final database, netlist
    and parasitics, and the views and GDS follow as for the base. A wiring
    comparison fails on any difference in any other net between the base and

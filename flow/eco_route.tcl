@@ -10,13 +10,7 @@ source flow/platform.tcl
 # The detailed router crashes on a database that was read from an .odb, so
 # this session starts from the DEF that the edit stage wrote beside
 # 1_edit.odb, and its database is only a source of wiring for the splice.
-# A later round of flow/eco_route.sh starts from the DEF of the spliced
-# database instead (ROUTE_DEF and ROUTE_ODB), routes again only the nets
-# that ROUTE_NETS names and keeps the others' wiring as it is.
-set def_file  [expr {[info exists ::env(ROUTE_DEF)] ? $::env(ROUTE_DEF) : "$build_dir/1_edit.def"}]
-set def_odb   [expr {[info exists ::env(ROUTE_ODB)] ? $::env(ROUTE_ODB) : "$build_dir/1_edit.odb"}]
-set nets_file [expr {[info exists ::env(ROUTE_NETS)] ? $::env(ROUTE_NETS) : "$build_dir/eco_nets.txt"}]
-set reroute   [info exists ::env(ROUTE_NETS)]
+set def_file $build_dir/1_edit.def
 read_kit_lefs [netlist_flavours $def_file]
 read_def $def_file
 set block [ord::get_db_block]
@@ -41,6 +35,7 @@ step_note read_def
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
+set nets_file $build_dir/eco_nets.txt
 set handle [open $nets_file]
 set listed [dict create]
 foreach line [split [read $handle] "\n"] {
@@ -58,7 +53,7 @@ foreach name [dict keys $listed] {
   if {$net eq "NULL"} {
     fail "$nets_file names $name, which is no net of $def_file"
   }
-  if {[llength [$net getSWires]] > 0 || (!$reroute && [$net getWire] ne "NULL")} {
+  if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
     fail "$name still has wires in $def_file"
   }
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -90,11 +85,10 @@ foreach layer [$tech getLayers] {
 # DEF against the edited database
 # ----------------------------------------------------------------------------
 # The DEF holds the edited design only as far as DEF can say it. Every
-# instance's place and every net's shapes are compared with the database
-# that it was written from, so that the router sees exactly the obstacles
-# that the splice will meet.
+# instance's place and every net's shapes are compared with 1_edit.odb, so
+# that the router sees exactly the obstacles that the splice will meet.
 set edit_db [odb::dbDatabase_create]
-odb::read_db $edit_db $def_odb
+odb::read_db $edit_db $build_dir/1_edit.odb
 set edit_block [[$edit_db getChip] getBlock]
 
 set differences {}
@@ -151,61 +145,18 @@ if {$fixed ne [fixed_shapes $block]} {
 set edit_counts [list [llength [$edit_block getInsts]] [llength [$edit_block getNets]]]
 set def_counts  [list [llength [$block getInsts]] [llength [$block getNets]]]
 if {$edit_counts ne $def_counts} {
-  lappend differences "instances and nets: $edit_counts in [file tail $def_odb], $def_counts in the DEF"
+  lappend differences "instances and nets: $edit_counts in 1_edit.odb, $def_counts in the DEF"
 }
 odb::dbDatabase_destroy $edit_db
-note [format "DEF against %s: %d instances, %d nets, %d net shapes and %d other items\
-  compared, %d differences" [file tail $def_odb] {*}$edit_counts $compared_shapes [llength $fixed] \
-  [llength $differences]]
+note [format "DEF against 1_edit.odb: %d instances, %d nets, %d net shapes and %d other items\
+  compared, %d differences" {*}$edit_counts $compared_shapes [llength $fixed] [llength $differences]]
 foreach line [lrange $differences 0 19] {
   note "  $line"
 }
 if {[llength $differences] > 0} {
-  fail "the DEF differs from [file tail $def_odb]"
+  fail "the DEF differs from 1_edit.odb"
 }
 step_note def_check
-
-# ----------------------------------------------------------------------------
-# Later rounds: nets routed again and keep-outs
-# ----------------------------------------------------------------------------
-# The router keeps the layer's spacing to a special wire but not its corner
-# spacing, so a changed net may end diagonally closer to a held net's corner
-# than the corner rule allows (M2.S.6, M3.S.6 of the kit's deck). The DRC
-# step of flow/eco_route.sh (flow/eco_drc.tcl) finds such corners on the
-# spliced database and writes a keep-out around each held corner, which
-# this session adds as a routing obstruction of its own; the splice copies
-# none of it.
-if {$reroute} {
-  set destroyed 0
-  foreach name [dict keys $listed] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  note "nets routed again in this round: [dict size $listed], $destroyed wires removed"
-}
-set keepouts 0
-if {[info exists ::env(KEEPOUTS)]} {
-  set handle [open $::env(KEEPOUTS)]
-  foreach line [split [read $handle] "\n"] {
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    if {![regexp {^(\S+)\t(-?\d+)\t(-?\d+)\t(-?\d+)\t(-?\d+)$} $line -> name xl yl xh yh]} {
-      fail "unparsed keep-out line: $line"
-    }
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      fail "keep-out on $name, which is no routing layer"
-    }
-    odb::dbObstruction_create $block $layer $xl $yl $xh $yh
-    incr keepouts
-  }
-  close $handle
-}
-note "corner keep-outs: $keepouts"
 
 # ----------------------------------------------------------------------------
 # Rule spacing of the clock trunks

@@ -191,7 +191,7 @@ def pins(net):
 # ----------------------------------------------------------------------------
 # Splice
 # ----------------------------------------------------------------------------
-def splice(edit_block, scratch_block, names, replace, report):
+def splice(edit_block, scratch_block, names, report):
     tech = edit_block.getTech()
     for layer in tech.getLayers():
         if layer.getNumMasks() > 1:
@@ -204,10 +204,8 @@ def splice(edit_block, scratch_block, names, replace, report):
         source = scratch_block.findNet(name)
         if net is None or source is None:
             raise SpliceError(f"{name} is missing from the {'edited' if net is None else 'scratch'} database")
-        if net.getSWires() or (net.getWire() is not None and not replace):
+        if net.getWire() is not None or net.getSWires():
             raise SpliceError(f"{name} already has wires in the edited database")
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
         if pins(net) != pins(source):
             raise SpliceError(f"{name} joins other pins in the scratch database")
         if source.getWire() is None:
@@ -236,15 +234,10 @@ def main():
     try:
         if not BUILD_DIR:
             raise SpliceError("BUILD_DIR is not set")
-        # A later round of flow/eco_route.sh splices the nets that it routed
-        # again into the last spliced database, in place of their wiring.
-        replace = "SPLICE_NETS" in os.environ
-        names = read_names(os.environ.get("SPLICE_NETS", os.path.join(BUILD_DIR, "eco_nets.txt")))
-        target = os.environ.get("SPLICE_INTO", os.path.join(BUILD_DIR, "1_edit.odb"))
-        edit_database, edit_block = read_block(target)
+        names = read_names(os.path.join(BUILD_DIR, "eco_nets.txt"))
+        edit_database, edit_block = read_block(os.path.join(BUILD_DIR, "1_edit.odb"))
         scratch_database, scratch_block = read_block(os.path.join(BUILD_DIR, "2_scratch.odb"))
-        report.append(f"splice into {os.path.basename(target)}")
-        splice(edit_block, scratch_block, names, replace, report)
+        splice(edit_block, scratch_block, names, report)
         odb.write_db(edit_database, os.path.join(BUILD_DIR, "3_splice.odb"))
     except Exception as error:
         report.append(f"FAIL: {error}")

@@ -1,8 +1,8 @@
 ==========================================
-Runs M01 to M10: the change of release 1.2
+Runs M01 to M11: the change of release 1.2
 ==========================================
 
-Runs M01 to M10 built the metal-only change of release 1.2 (Farnham-DFE
+Runs M01 to M11 built the metal-only change of release 1.2 (Farnham-DFE
 Specification, section 14) on the final database of run V09, release 1.1
 as rebuilt from 33d2a45. The base stages were taken as V09 left them: a copy
 of V09's build folder, whose stage keys the working tree matched, so
@@ -261,6 +261,19 @@ ends stood level, and a second form of the script took it from the side of
 the changed shape that carries the corner. Sign-off's deck has not judged
 this database yet.
 
+M11 made that patch a step of the stage (``flow/eco_extend.py``) in place of
+the keep-out rounds, and ran ``make eco-route THREADS=11`` at the stage
+inputs of the commit that adds this paragraph: route and splice as in M05
+(275 nets, 8,909 um, 6,806 vias), the corner check (191 s), 68 line ends run
+on past the held corners on 54 changed nets, and the second check::
+
+    Corner Spacing                        0         80
+    corner markers between a changed net and a held net: 0
+
+The scratch route took 776 s (12.3 GB), each check about 190 s (26.5 GB
+peak) and the patches 7 s. The finish stage, views, GDS and sign-off have
+not run on it yet.
+
 4  Figures
 ==========
 
@@ -348,7 +361,8 @@ written again.
 6  Not run
 ==========
 
-No route of the change has yet passed sign-off's drc and routing items, so
+No route of the change has yet passed sign-off's drc and routing items (M11
+has not been judged), so
 ``runs/signoff.csv`` holds M06's figures of the change (``--record``, a run
 that failed), and no release run of 1.2 has started. The layout picture and
 the generated tables of the change (``runs/m06_layout.png``,

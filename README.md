@@ -60,11 +60,12 @@ applies to a copy of the sources, an ECO stage on the base's final database
 (`make eco-finish`) and its own sign-off configuration
 (`signoff/farnham_dfe_eco.toml`), which holds the base's layers, pins,
 outline and clock tree frozen. `make signoff` builds and signs off the base,
-then the change. Runs M01 to M10 built it on V09's databases
+then the change. Runs M01 to M11 built it on V09's databases
 (`runs/m01_metal_change.rst`). Its sign-off does not pass yet: the route of
 the changed nets breaks the kit's corner spacing against held nets (run
-M06), and the rounds that route those nets again leave four nets at M2
-landings (runs M07, M08). Its release run has not been made.
+M06); the line-end patches of run M11 close those corners by the router's
+checker, and sign-off has not judged them yet. Its release run has not been
+made.
 
 Release 1.1 makes the base ready for a change in metal only: 82 spare
 islands of 30 cells are placed and fixed before global placement
@@ -171,7 +172,7 @@ tree database's clock wires as one M6 layer, as the tree stage does, and
 all 45 cases gave their expected verdicts on V08's databases (run K01,
 752a391).
 
-Release 1.2, built on V09's databases in runs M01 to M10
+Release 1.2, built on V09's databases in runs M01 to M11
 (`runs/m01_metal_change.rst`) and not yet released, has these parts in
 place:
 
@@ -217,18 +218,13 @@ Open for release 1.2:
 * Corner spacing (review row M4): the scratch router keeps the layer's
   spacing to held nets but not the kit's corner spacing, and M06's sign-off
   failed on 68 such corners (drc: 21 M2.S.6 and M3.S.6 markers in the
-  deck's 107 windows; routing: 6 on M2, 62 on M3). The corner rounds of
-  `flow/eco_route.sh` and `flow/eco_drc.tcl` find them on the spliced
-  database and route the marked nets again with keep-outs at the held
-  corners. In M07 the second round left 6 violations on four nets whose
-  VIA12 landings on M2 sit within the corner spacing of a held wire's line
-  end, so `make eco-route` now stops there. In M08, with the M2 corners
-  left out, one round took the 62 corners on M3 to 14. The router's
-  `-clean_patches` did not help (M09). In M10 a script of the working tree
-  lengthened each changed line end 1 nm past the held corner on the
-  spliced database, with no new route, and the router's checker then
-  found none of the 68 corners and no new marker on a changed net. That
-  step is not yet part of the flow, and sign-off has not judged it.
+  deck's 107 windows; routing: 6 on M2, 62 on M3). Keep-out rounds that
+  routed the marked nets again left four M2 landings (M07 to M09). The
+  stage now runs each such line end on, at its own width, 1 nm past the
+  held corner (`flow/eco_extend.py`, between two checks by the router's
+  checker in `flow/eco_route.sh`); in M11 the second check found none of
+  the 68 corners left. The finish stage, views, GDS and sign-off have not
+  yet run on it.
 * The clock report of the change differs from the base's by up to 0.9 ps of
   arrival at SS (review row M5): the clock cells and wiring are frozen, but
   extraction couples 591 clock nets to changed neighbours. The comparison
@@ -310,7 +306,7 @@ as a listed miss. `make signoff` then builds and judges the change of
 release 1.2 (`make eco-signoff`): the patched copy (`make eco-source`), the
 patched RTL synthesized again (`make eco-synth`), the edit and its
 equivalence before routing (`make eco-edit`, `make eco-equiv`), the scratch
-route and splice with the corner rounds (`make eco-route`), the finish stage with the wiring
+route, splice, corner check and line-end patches (`make eco-route`), the finish stage with the wiring
 comparison and the slack of the changed endpoints (`make eco-finish`), the
 views and GDS (`make eco-views`, `make eco-gds`), `signoff run
 signoff/farnham_dfe_eco.toml`, and the own checks from the patched copy on
