@@ -320,9 +320,10 @@ eco-equiv: eco-edit
 # other net is held as a special net, and only their wiring is copied into
 # the edited database. A line end of a changed net that breaks the corner
 # spacing against a held net then runs on past the held corner
-# (flow/eco_route.sh, flow/eco_drc.tcl, flow/eco_extend.py). The route waits for the equivalence but does not
-# take its key, so a new sign-off configuration does not route again. The
-# finish stage then writes the ECO's final views as it does the base's.
+# (flow/eco_route.sh, flow/eco_drc.tcl, flow/eco_extend.py). The route
+# waits for the equivalence but does not take its key, so a new sign-off
+# configuration does not route again. The finish stage then writes the
+# ECO's final views as it does the base's.
 .PHONY: eco-route eco-finish eco-views eco-gds eco-checks eco-signoff
 eco-route: eco-equiv
 	$(call run_stage,eco_route,eco_edit,$(COMMON) flow/report.tcl flow/routing.tcl flow/eco_wire.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl flow/eco_extend.py flow/eco_route.sh scripts/eco_wiring.py,,\
