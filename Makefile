@@ -19,7 +19,13 @@ SHELL      := /bin/bash
 OPENROAD   := openroad -no_init -no_splash -threads $(THREADS) -exit
 SIGNOFF    := signoff run signoff/$(DESIGN).toml
 
-RTL_FILES  := design.json $(sort $(shell find rtl macros -type f 2>/dev/null))
+RTL_FILES  := $(sort $(shell find rtl macros -type f 2>/dev/null))
+
+# Synthesis reads the top, files, include folders and defines of design.json.
+# The key takes those alone, so that a change of the bench's runs does not
+# lay the block out again.
+DESIGN_SYNTH := $(shell python3 -c 'import json; d = json.load(open("design.json")); \
+  print(json.dumps([d["top"], d["files"], d.get("inc"), d.get("defines")]))' | sha256sum | cut -c1-64)
 COMMON     := flow/platform.tcl
 
 # Written by scripts/spare_places.tcl from release 1.0's placement
@@ -60,7 +66,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 synth:
-	$(call run_stage,synth,,flow/synth.tcl $(RTL_FILES),ENGINES=$(ENGINES) $(FLOW_HOME),\
+	$(call run_stage,synth,,flow/synth.tcl $(RTL_FILES),ENGINES=$(ENGINES) $(FLOW_HOME) $(DESIGN_SYNTH),\
 	  $(BUILD)/1_synth.v,\
 	  SYNTH_NETLIST=$(BUILD)/1_synth.v SYNTH_REPORTS=$(BUILD)/synth \
 	  SYNTH_THREADS=$(THREADS) yosys -c flow/synth.tcl)

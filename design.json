@@ -21,7 +21,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk_f", "period_ns": 0.9412, "target_ns": 0.9412},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -45,9 +45,22 @@ set_case_analysis 1 [get_pins -of_objects $clock_muxes -filter "lib_pin_name == 
 # clk_f is stopped during shift.
 set_case_analysis 0 [get_ports clk_f]
 
-# Shift mode: every scan flip-flop takes its scan input and every clock gate
-# is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flip-flop takes its scan input. The mode is held on
+# the flip-flops' SE pins and not on scan_en, because a constant 1 on a
+# gate's SE pin would leave every flip-flop behind a gate without a clock.
+# scan_en opens the gates and is timed at their SE pins. The spare
+# flip-flops are left out, because their islands tie SE low.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set scan_enables {}
+foreach pin [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend scan_enables $pin
+  }
+}
+if {[llength $scan_enables] == 0} {
+  error "no scan flip-flop SE pin found"
+}
+set_case_analysis 1 $scan_enables
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -117,3 +130,13 @@ set_false_path -hold -from $reset_inputs
 set mode_input [get_ports test_mode]
 set_input_delay  {*}$test_clk_mean -max 2000 $mode_input
 set_input_delay  {*}$test_clk_mean -min 0    $mode_input
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is static during shift and reaches the gates' SE pins. It gets the
+# scan ports' 2 ns against test_clk's mean arrival, so that the gates' SE
+# pins are timed.
+set scan_enable_input [get_ports scan_en]
+set_input_delay  {*}$test_clk_mean -max 2000 $scan_enable_input
+set_input_delay  {*}$test_clk_mean -min 0    $scan_enable_input

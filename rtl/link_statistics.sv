@@ -51,9 +51,23 @@ module link_statistics (
   logic request_aged;
   logic request_served;
   logic mark;
+  logic quarter_mark;
+  logic increment_mark;
 
   assign word_start = phase == 2'd0;
   assign mark       = word_start && request_aged && !request_served;
+
+  // A datapath reset clears the counters and the valid pipeline only while
+  // no sampled request waits for its snapshot. A request sampled before the
+  // reset asserts then still gets every valid word presented before it, and
+  // the reset clears the counters once the snapshot is taken. A request
+  // accepted at the reset's first edge is sampled one cycle later, so it is
+  // answered with the counters as cleared.
+  logic request_waiting;
+  logic dp_clear;
+
+  assign request_waiting = (request_sample && !request_served) || quarter_mark || increment_mark;
+  assign dp_clear        = dp_reset && !request_waiting;
 
   always_ff @(posedge clk_f)
     if (cfg_reset) begin
@@ -76,7 +90,6 @@ module link_statistics (
   logic [124:0] quarter;
   logic [124:0] quarter_next;
   logic         quarter_valid;
-  logic         quarter_mark;
   logic [2:0]   threshold;
   logic [2:0]   threshold_now;
   logic [24:0]  low;
@@ -95,7 +108,7 @@ module link_statistics (
       low[i] <= quarter_next[5*i+2 +: 3] < threshold_now;
 
   always_ff @(posedge clk_f)
-    if (dp_reset)
+    if (dp_clear)
       quarter_valid <= 1'b0;
     else
       quarter_valid <= pcs_valid;
@@ -135,7 +148,6 @@ module link_statistics (
   // word and by a reset.
   logic [COUNTERS-1:0][4:0] increment;
   logic       increment_valid;
-  logic       increment_mark;
 
   always_ff @(posedge clk_f)
     if (dp_reset || !quarter_valid)
@@ -148,7 +160,7 @@ module link_statistics (
       increment[k] <= quarter_count[k];
 
   always_ff @(posedge clk_f)
-    if (dp_reset)
+    if (dp_clear)
       increment_valid <= 1'b0;
     else
       increment_valid <= quarter_valid;
@@ -186,7 +198,7 @@ module link_statistics (
 
   clock_gate u_counter_gate (
     .clk         (clk_f),
-    .enable      (increment_valid || increment_mark || carry_pending || dp_reset),
+    .enable      (increment_valid || increment_mark || carry_pending || dp_clear),
     .test_enable (scan_en),
     .gated_clk   (counter_clock)
   );
@@ -204,7 +216,7 @@ module link_statistics (
 
   always_ff @(posedge counter_clock)
     for (int k = 0; k < COUNTERS; k++)
-      if (dp_reset) begin
+      if (dp_clear) begin
         lower[k] <= '0;
         upper[k] <= '0;
         carry[k] <= 1'b0;
