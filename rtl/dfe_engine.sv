@@ -5,6 +5,7 @@
 module dfe_engine (
   input  logic         clk_h,
   input  logic         scan_en,
+  input  logic         check_enable,
   input  logic         reset,
   input  logic         launch,
   input  logic         grant,
@@ -341,7 +342,7 @@ module dfe_engine (
       next_full <= granted || (next_full && !current_load);
 
   always @(posedge clk_h)
-    if (reset == 1'b0) begin
+    if (check_enable && reset == 1'b0) begin
       if (current_load)
         assert (next_full)
           else $error("dfe_engine: sample word not in the next register in time");

@@ -8,6 +8,7 @@ module engine_group #(
 ) (
   input  logic         clk_f,
   input  logic         clk_h,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic         cfg_reset_req,
   input  logic         dp_reset_req,
@@ -207,9 +208,22 @@ module engine_group #(
         read_address = read_address | word_address[l];
   end
 
+  // Shift leaves the RAM controls and the schedule registers arbitrary, as
+  // power-up does, so the schedule checks of the group, its RAM and its
+  // engines start only at a datapath reset in functional mode. The register
+  // feeds only the assertions, so synthesis removes it.
+  logic check_enable = 1'b0;
+
+  always_ff @(posedge clk_h)
+    if (test_mode)
+      check_enable <= 1'b0;
+    else if (dp_reset)
+      check_enable <= 1'b1;
+
   sample_ram u_sample_ram (
     .clk_f         (clk_f),
     .clk_h         (clk_h),
+    .check_enable  (check_enable),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
@@ -279,6 +293,7 @@ module engine_group #(
     dfe_engine u_engine (
       .clk_h        (clk_h),
       .scan_en      (scan_en),
+      .check_enable (check_enable),
       .reset        (dp_reset),
       .launch       (launch[l]),
       .grant        (grant[l]),
@@ -354,7 +369,7 @@ module engine_group #(
 
   // Unknown ready bits before the first reset are not reported
   always @(posedge clk_h)
-    if (dp_reset == 1'b0)
+    if (check_enable && dp_reset == 1'b0)
       assert (((word_ready & (word_ready - MEMBERS'(1))) != '0) !== 1'b1)
         else $error("engine_group %0d: two result words at one edge", GROUP);
 

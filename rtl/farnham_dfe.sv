@@ -119,6 +119,7 @@ module farnham_dfe #(
     ) u_engine_group (
       .clk_f         (clk_f_root),
       .clk_h         (clk_h),
+      .test_mode     (test_mode),
       .scan_en       (scan_en),
       .cfg_reset_req (cfg_reset_req),
       .dp_reset_req  (dp_reset_req),
@@ -147,6 +148,7 @@ module farnham_dfe #(
     .ENGINES (ENGINES)
   ) u_reorder_buffer (
     .clk_f        (clk_f_root),
+    .test_mode    (test_mode),
     .dp_reset_req (dp_reset_req),
     .res_data     (res_data),
     .res_valid    (res_valid),

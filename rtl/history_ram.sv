@@ -4,6 +4,7 @@
 
 module history_ram (
   input  logic         clk,
+  input  logic         check_enable,
   input  logic         write_enable,
   input  logic [7:0]   write_address,
   input  logic [125:0] write_data,
@@ -37,7 +38,7 @@ module history_ram (
   always @(posedge clk) begin
     if (write_enable === 1'b0 && read_enable === 1'b0)
       port_check_armed <= 1'b1;
-    if (port_check_armed)
+    if (check_enable && port_check_armed)
       assert (!(write_enable === 1'b1 && read_enable === 1'b1))
         else $error("history_ram: write and read at one edge");
   end

@@ -6,6 +6,7 @@ module reorder_buffer #(
   parameter int ENGINES = 56
 ) (
   input  logic          clk_f,
+  input  logic          test_mode,
   input  logic          dp_reset_req,
   input  logic [999:0]  res_data,
   input  logic [7:0]    res_valid,
@@ -184,8 +185,20 @@ module reorder_buffer #(
   assign write_data_b[62:0]   = res_data[125*write_group_b_low +: 63];
   assign write_data_b[125:63] = {res_valid[write_group_b_high], res_data[125*write_group_b_high + 63 +: 62]};
 
+  // Shift leaves the bank controls arbitrary, as power-up does, so the bank
+  // and RAM port checks start only at a reset in functional mode. The
+  // register feeds only the assertions, so synthesis removes it.
+  logic check_enable = 1'b0;
+
+  always_ff @(posedge clk_f)
+    if (test_mode)
+      check_enable <= 1'b0;
+    else if (reset)
+      check_enable <= 1'b1;
+
   history_ram u_history_a (
     .clk           (clk_f),
+    .check_enable  (check_enable),
     .write_enable  (write_a),
     .write_address (write_address),
     .write_data    (write_data_a),
@@ -196,6 +209,7 @@ module reorder_buffer #(
 
   history_ram u_history_b (
     .clk           (clk_f),
+    .check_enable  (check_enable),
     .write_enable  (write_b),
     .write_address (write_address),
     .write_data    (write_data_b),
@@ -212,7 +226,7 @@ module reorder_buffer #(
 
   // Once reads run, every edge writes one bank and reads the other.
   always @(posedge clk_f)
-    if (read_a || read_b)
+    if (check_enable && (read_a || read_b))
       assert (write_a == read_b && write_b == read_a)
         else $error("reorder_buffer: bank rule broken, write %b%b read %b%b",
                     write_b, write_a, read_b, read_a);

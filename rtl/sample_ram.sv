@@ -5,6 +5,7 @@
 module sample_ram (
   input  logic        clk_f,
   input  logic        clk_h,
+  input  logic        check_enable,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [62:0] write_data,
@@ -50,7 +51,7 @@ module sample_ram (
   end
 
   always @(posedge clk_h)
-    if (read_enable) begin
+    if (check_enable && read_enable) begin
       assert (!(write_now_enable === 1'b1 && write_now_address == read_address))
         else $error("sample_ram: word %0d read and written at one edge", read_address);
       assert (!(write_before_enable === 1'b1 && write_before_address == read_address))

@@ -19,10 +19,11 @@ module four_state_checks #(
       .GROUP      (g),
       .FLAG_SLOTS (MEMBERS * SLOTS)
     ) u_flag_entry_check (
-      .clk_f     (four_state_tb.dut.groups[g].u_engine_group.clk_f),
-      .flag_en   (four_state_tb.dut.groups[g].u_engine_group.flag_en),
-      .flag_slot (four_state_tb.dut.groups[g].u_engine_group.flag_slot),
-      .flags     (four_state_tb.dut.groups[g].u_engine_group.flags)
+      .clk_f        (four_state_tb.dut.groups[g].u_engine_group.clk_f),
+      .check_enable (four_state_tb.dut.groups[g].u_engine_group.check_enable),
+      .flag_en      (four_state_tb.dut.groups[g].u_engine_group.flag_en),
+      .flag_slot    (four_state_tb.dut.groups[g].u_engine_group.flag_slot),
+      .flags        (four_state_tb.dut.groups[g].u_engine_group.flags)
     );
 
     initial

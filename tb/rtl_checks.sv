@@ -52,12 +52,15 @@ endmodule
 
 // Every flag entry of a group is compared with its value one clk_f earlier
 // and may differ only after its own load. The entries have no reset, so the
-// check starts at the second edge, once the copies hold a real value.
+// check starts at the second edge, once the copies hold a real value. It
+// follows the group's own check enable, which shift clears until the next
+// datapath reset.
 module flag_entry_check #(
   parameter int GROUP      = 0,
   parameter int FLAG_SLOTS = 2
 ) (
   input  logic                       clk_f,
+  input  logic                       check_enable,
   input  logic                       flag_en,
   input  logic [3:0]                 flag_slot,
   input  logic [FLAG_SLOTS-1:0][3:0] flags
@@ -75,7 +78,7 @@ module flag_entry_check #(
   end
 
   always @(posedge clk_f)
-    if (flag_check_armed)
+    if (flag_check_armed && check_enable)
       for (int s = 0; s < FLAG_SLOTS; s++)
         if (flags_loaded[s] === 1'b0)
           assert (flags[s] === flags_before[s])
