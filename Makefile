@@ -101,8 +101,12 @@ scan: place
 	  $(BUILD)/4_scan.odb,\
 	  $(OPENROAD) flow/scan.tcl)
 
+# The tree stage reads signoff/pending only for a row of the clock report,
+# so its key takes that row's presence and not the other rows.
+CLOCK_REPORT_PENDING := $(shell grep -q '^clock_report[[:space:]]' signoff/pending 2>/dev/null && echo listed || echo unlisted)
+
 cts: scan
-	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl $(SDC) scripts/clock_report.tcl scripts/check_common.tcl signoff/pending,,\
+	$(call run_stage,cts,scan,$(COMMON) flow/report.tcl flow/cts.tcl $(SDC) scripts/clock_report.tcl scripts/check_common.tcl,clock_report $(CLOCK_REPORT_PENDING),\
 	  $(BUILD)/5_1_cts.odb,\
 	  $(OPENROAD) flow/cts.tcl)
 
@@ -264,23 +268,23 @@ SIGNOFF_ARGS ?=
 signoff: gds views
 	$(SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
 	  THREADS=$(THREADS) scripts/own_checks.sh $(BUILD) || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=1; \
 	  exit $$status
 
 # ----------------------------------------------------------------------------
-# Metal-only change on the base
+# Release 1.2 patch on the sources
 # ----------------------------------------------------------------------------
-# The change is a patch that make applies to a copy of the sources. The
-# copy's vectors are generated again from its model, and the base's
-# sources and build stay as they are.
+# The change of release 1.2 is a patch that make applies to a copy of the
+# sources, whose vectors are generated again from its model, so that its
+# bench runs on the present RTL. Its metal edit of release 1.1's database
+# (flow/eco_*, scripts/eco_wiring.py and the rest of its stages) runs at
+# commit 7ee235d and is not part of this build.
 ECO_PATCH   := eco/release_1_2.patch
 ECO_DIR     := build/eco
 ECO_SOURCE  := $(ECO_DIR)/source
-ECO_BUILD   := build/flow/$(DESIGN)_eco
 ECO_COPY    := design.json rtl macros tb model tests scripts flow constraints pins signoff runs
 ECO_SIGNOFF := signoff run signoff/$(DESIGN)_eco.toml
 
-.PHONY: eco-source eco-synth eco-test eco-edit eco-equiv
+.PHONY: eco-source eco-test
 eco-source:
 	$(call run_stage,eco_source,,$(ECO_PATCH) eco/design_json.py $(sort $(shell find $(ECO_COPY) -type f 2>/dev/null)),,\
 	  $(ECO_DIR)/design.json,\
@@ -289,104 +293,10 @@ eco-source:
 	    && patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH) \
 	    && python3 $(ECO_SOURCE)/model/gen_vectors.py --engines $(ENGINES) \
 	    && python3 $(ECO_SOURCE)/model/gen_vectors.py --engines $(ENGINES) --check \
-	    && python3 eco/design_json.py $(ECO_SOURCE) --out $(ECO_DIR)/design.json; },$(ECO_BUILD))
+	    && python3 eco/design_json.py $(ECO_SOURCE) --out $(ECO_DIR)/design.json; },$(ECO_DIR))
 
 eco-test: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants
-
-# The patched RTL synthesized again is the reference of the equivalence. Its
-# key takes the copy's RTL alone, so a change of a later stage's script does
-# not synthesize it again.
-eco-synth: eco-source
-	$(call run_stage,eco_synth,,$(addprefix $(ECO_SOURCE)/,flow/synth.tcl design.json) $(sort $(wildcard $(ECO_SOURCE)/rtl/* $(ECO_SOURCE)/macros/*)),ENGINES=$(ENGINES) $(FLOW_HOME),\
-	  $(ECO_BUILD)/1_synth.v,\
-	  ( cd $(ECO_SOURCE) && SYNTH_NETLIST=$(CURDIR)/$(ECO_BUILD)/1_synth.v \
-	    SYNTH_REPORTS=$(CURDIR)/$(ECO_BUILD)/synth SYNTH_THREADS=$(THREADS) yosys -c flow/synth.tcl ),$(ECO_BUILD))
-
-# The edit finds the nets by register names on the base's final database and
-# joins the chosen spares, leaving out spares whose output access point the
-# base's wiring covers. The frozen table must agree with the nets that it
-# changes, and its netlist is proved equal to the patched RTL before
-# anything is routed.
-eco-edit: finish eco-synth
-	$(call run_stage,eco_edit,eco_synth,$(BUILD)/finish.key $(COMMON) flow/report.tcl flow/routing.tcl flow/eco_edit.tcl flow/eco_access.py scripts/spare_access.tcl scripts/check_common.tcl scripts/eco_wiring.py,,\
-	  $(ECO_BUILD)/1_edit.odb,\
-	  { env ODB=$(BUILD)/final.odb REPORT=$(ECO_BUILD)/spare_access.rpt POINTS=$(ECO_BUILD)/spare_points.tsv \
-	      $(OPENROAD) scripts/spare_access.tcl \
-	    && env BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) openroad -python -no_splash -threads $(THREADS) -exit flow/eco_access.py \
-	    && env BUILD_DIR=$(ECO_BUILD) BASE_DIR=$(BUILD) $(OPENROAD) flow/eco_edit.tcl; },$(ECO_BUILD))
-
-eco-equiv: eco-edit
-	$(call run_stage,eco_equiv,eco_edit,signoff/$(DESIGN)_eco.toml signoff/$(DESIGN).common.toml eco/frozen_except.py,,\
-	  $(ECO_BUILD)/equiv_edit/report.json,\
-	  { python3 eco/frozen_except.py --nets $(ECO_BUILD)/eco_nets.txt --config signoff/$(DESIGN)_eco.toml \
-	    && $(ECO_SIGNOFF) --only equiv -D odb=$(ECO_BUILD)/1_edit.odb --out $(ECO_BUILD)/equiv_edit; },$(ECO_BUILD))
-
-# Only the changed nets are routed, in a scratch session in which every
-# other net is held as a special net, and only their wiring is copied into
-# the edited database. A line end of a changed net that breaks the corner
-# spacing against a held net then runs on past the held corner
-# (flow/eco_route.sh, flow/eco_drc.tcl, flow/eco_extend.py). The route
-# waits for the equivalence but does not take its key, so a new sign-off
-# configuration does not route again. The finish stage then writes the
-# ECO's final views as it does the base's.
-.PHONY: eco-route eco-finish eco-views eco-gds eco-checks eco-signoff
-eco-route: eco-equiv
-	$(call run_stage,eco_route,eco_edit,$(COMMON) flow/report.tcl flow/routing.tcl flow/eco_wire.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_drc.tcl flow/eco_extend.py flow/eco_route.sh scripts/eco_wiring.py,,\
-	  $(ECO_BUILD)/3_splice.odb,\
-	  env BUILD_DIR=$(ECO_BUILD) THREADS=$(THREADS) flow/eco_route.sh,$(ECO_BUILD))
-
-eco-finish: eco-route
-	$(call run_stage,eco_finish,eco_route,$(COMMON) flow/report.tcl flow/routing.tcl flow/finish.tcl flow/timing_report.tcl $(SDC) scripts/eco_wiring.py scripts/changed_paths.tcl eco/frozen_except.py signoff/$(DESIGN)_eco.toml,,\
-	  $(ECO_BUILD)/final.odb,\
-	  { ln -sf 3_splice.odb $(ECO_BUILD)/7_eco.odb \
-	    && env BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/finish.tcl \
-	    && env BUILD_DIR=$(ECO_BUILD) STAGE=finish CORNER=ss $(OPENROAD) flow/timing_report.tcl \
-	    && env BUILD_DIR=$(ECO_BUILD) STAGE=finish CORNER=ff $(OPENROAD) flow/timing_report.tcl \
-	    && env BASE_ODB=$(BUILD)/final.odb ECO_ODB=$(ECO_BUILD)/final.odb NETS=$(ECO_BUILD)/eco_nets.txt \
-	       REPORT=$(ECO_BUILD)/eco_wiring.rpt M1_NETS=$(ECO_BUILD)/eco_m1_nets.txt \
-	       openroad -python -no_splash -threads $(THREADS) -exit scripts/eco_wiring.py \
-	    && python3 eco/frozen_except.py --nets $(ECO_BUILD)/eco_nets.txt --m1-nets $(ECO_BUILD)/eco_m1_nets.txt \
-	       --config signoff/$(DESIGN)_eco.toml \
-	    && for build in $(BUILD) $(ECO_BUILD); do for corner in ss ff; do \
-	         env ODB=$$build/final.odb SPEF=$$build/final_$$corner.spef CORNER=$$corner \
-	           REPORT=$(ECO_BUILD)/changed_paths_$$(basename $$build)_$$corner.rpt \
-	           $(OPENROAD) scripts/changed_paths.tcl || exit 1; \
-	       done; done; },$(ECO_BUILD))
-
-eco-views: eco-finish
-	$(call run_stage,eco_views,eco_finish,$(COMMON) flow/report.tcl $(VIEW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(sort $(wildcard pins/*.pins)),,\
-	  $(ECO_BUILD)/$(DESIGN)_ff.lib,\
-	  $(call views_command,$(ECO_BUILD)),$(ECO_BUILD))
-
-eco-gds: eco-finish
-	$(call klayout_tech,$(ECO_BUILD))
-	$(call run_stage,eco_gds,eco_finish,$(FLOW_HOME)/util/def2stream.py,,\
-	  $(ECO_BUILD)/final.gds,\
-	  $(call gds_command,$(ECO_BUILD)),$(ECO_BUILD))
-
-# The own checks run from the patched copy, so that the four-state bench
-# expects the new ID. The scan chains are those of the base. The clock
-# report must equal the base's, line by line, but for the database's name.
-eco-checks: eco-gds eco-views
-	cp $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_chains.txt
-	cd $(ECO_SOURCE) && THREADS=$(THREADS) scripts/own_checks.sh $(CURDIR)/$(ECO_BUILD)
-	scripts/same_report.sh $(BUILD)/own_checks/clock_report.rpt $(ECO_BUILD)/own_checks/clock_report.rpt
-
-eco-signoff: eco-gds eco-views
-	$(ECO_SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
-	  exit $$status
-
-# Tables of the change, generated from its final database and committed:
-# the used spares and re-routed nets, and the island table with the used
-# spares counted. ECO_RUN names the run in their headers.
-.PHONY: eco-tables
-eco-tables: eco-finish
-	ODB=$(ECO_BUILD)/final.odb SPARES=$(ECO_BUILD)/eco_spares.tsv NETS=$(ECO_BUILD)/eco_nets.txt \
-	  RUN=$(ECO_RUN) OUTPUT=doc/used_spares.rst $(OPENROAD) scripts/used_spares.tcl
-	ODB=$(ECO_BUILD)/final.odb RUN=$(ECO_RUN) OUTPUT=doc/spare_islands.rst \
-	  $(OPENROAD) scripts/island_table.tcl
 
 clean:
 	rm -rf $(BUILD)

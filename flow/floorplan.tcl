@@ -46,13 +46,13 @@ foreach inst $swap_flops {
   set swap_area [expr {$swap_area + [master_area $scan] - [master_area $master]}]
 }
 
-# Tree, hold and repair buffers added 7.3 % to the scan netlist's cell area
-# by global route with the designed clock trees (run V03: 19,334 um2 of
-# cells from 18,024 um2 scan-swapped, 49.07 % on a die sized for 21 %).
-# Sized for 7 %, the rounding to an even row count gives 654 rows and
-# 54.0 % at V03's cell area.
+# Tree, hold and repair buffers with the hold reserve of section 13 added
+# 9.1 % to the scan netlist's cell area (runs V08 and V09: 20,026.3 um2 of
+# final cells besides the spares from 18,363.9 um2 scan-swapped, 54.50 % on
+# a die sized for 7 %). Sized for 9 %, the design lands near 54 % with room
+# for the shift-mode hold buffers of the chain hops.
 set target_utilization  0.54
-set growth              1.07
+set growth              1.09
 set final_cell_area [expr {($cell_area + $swap_area) * $growth}]
 
 # Spare islands are final cells: no repair or tree buffer joins them, so
