@@ -307,8 +307,9 @@ M1   An incremental route on the full routed   serious   The changed nets are ro
                                                          the base and fails on any difference.
 M2   Equivalence fails on an undecided point.  serious   The patch is written in the form of the   equivalence of the edited
      1.1's RTL comparison left 16 points of              metal edit, so the patched RTL            netlist before routing in runs
-     the statistics increment registers to               synthesized again keeps the base's        M01 to M04; the final
-                                                                                                   netlist's is not yet run
+     the statistics increment registers to               synthesized again keeps the base's        M01 to M05; sign-off's equiv
+                                                                                                   of the final netlist in M06
+                                                                                                   and M11
      random cycles, and a fresh synthesis of             popcount trees, and equivalence runs on
      a patch written as a changed compare                the edited netlist before routing.
      maps the popcount trees anew.
@@ -318,8 +319,9 @@ M3   The four-state bench and the model        serious   The patch names every f
      changed netlist.                                    generated again, and the change's own     four-state bench run on V09's
                                                          checks run from the patched copy.         final netlist fails
 M4   (run M06) The scratch router keeps the    serious   The router's own checker runs over the    line-end patches of run M11
-     layer's spacing to a special wire but               spliced database, where every net is      (router's checker); sign-off
-     not the kit's corner spacing, so 68                 regular again, and each changed line end  of them not yet run
+     layer's spacing to a special wire but               spliced database, where every net is      (router's checker) and M11's
+     not the kit's corner spacing, so 68                 regular again, and each changed line end  sign-off, drc 3 of 3 and
+                                                                                                   routing 6 of 6
      line ends of changed nets stood within              at such a corner runs on, at its own
      20 nm of held nets' corners (M2.S.6,                width, 1 nm past the held corner; a
      M3.S.6).                                            second check must find none (section

@@ -45,15 +45,17 @@ because its register and the root gates stop and restart only at a phase
 boundary. In shift mode clk_q_out carries test_clk.
 
 The configuration ports are timed against clk_q. The block exports clk_q only
-as clk_q_out, so the configuration master must be clocked by clk_q_out, or by
-a clock with the same edges, brought to the north edge.
+as clk_q_out, so the configuration master must be clocked by clk_q_out itself,
+brought to the north edge. A clock stop moves clk_q's edges by up to 3 clk_f
+against any free-running clock.
 
 3  Resets
 =========
 
 rst_n resets the whole block and dp_rst_n only its datapath. Both are active
-low and are synchronized inside on assertion and on release, so they may be
-driven from any clock. Each must be held low for at least 3 clk_f cycles to be
+low and are synchronized inside on assertion and on release. They may be
+driven from any clock that runs while the reset is low, which clk_q_out does
+not while rst_n is low. Each must be held low for at least 3 clk_f cycles to be
 seen. Inside, every reset lasts at least 16 clk_f, and the resets assert and
 release at a clk_q edge. The exact sequence is given in the Farnham-DFE
 Specification, section 12.

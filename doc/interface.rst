@@ -83,8 +83,11 @@ ready. cfg_out_data stays stable while cfg_out_valid is high.
 The channel runs one command at a time. cfg_in_ready is low while a command is
 executing or while its response waits for cfg_out_ready, and high between the
 two words of a WRITE. The response latency is not fixed, and the master must
-wait for cfg_out_valid. What the channel does during and after each reset is
-given in the Farnham-DFE Specification, sections 12.5 and 12.6.
+wait for cfg_out_valid. The first response word follows acceptance by at most
+3 clk_q, and cfg_in_ready rises again by the edge at which the last response
+word is taken, except during an APPLY (Specification, section 7). What the
+channel does during and after each reset is given in the Farnham-DFE
+Specification, sections 12.5 and 12.6.
 
 4  Commands
 ===========
@@ -169,8 +172,11 @@ A STATS command accepted at clk_q edge m snapshots and clears all six counters
 at one PCS word boundary. The snapshot holds exactly the PCS words presented
 at clk_q edges up to m+4, and the words from m+8 on count towards the next
 snapshot. No word is lost or counted twice. dp_rst_n clears the counters but
-not the snapshot handshake, so a STATS during dp_rst_n is answered with the
-counters as cleared.
+not the snapshot handshake. A STATS accepted before the edge A at which the
+datapath reset asserts (Specification, section 12.2) follows the rule above,
+so its snapshot holds the valid words presented before A and up to m+4. One
+accepted at or after A, while the datapath reset is asserted, is answered
+with the counters as cleared.
 
 7  Where requests meet
 ======================
@@ -218,9 +224,9 @@ WRITE to a read-only address          Both words taken, the register unchanged, 
                                       same holds for an unused address.
 READ of an unused address             Returns 0 and sets STATUS[1].
 READ of STATUS with the error set     Returns the value with bit 1 high, then clears bit 1.
-WRITE to RELIABILITY while counting   RT changes for the statistics without an APPLY. The PCS word
-                                      from which the new RT applies is not specified, so RT should
-                                      be changed between a STATS and the traffic it measures.
+WRITE to RELIABILITY while counting   RT changes for the statistics without an APPLY. The new RT
+                                      applies from the PCS word presented at the clk_q edge at which
+                                      the data word is accepted.
 Transfer at a reset                   No transfer is accepted on a port whose logic is in reset
                                       (Specification, section 12.5).
 ====================================  ==============================================================

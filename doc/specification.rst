@@ -447,19 +447,20 @@ register to one register.
 An APPLY command accepted at clk_q edge m runs as listed below. H is the
 hold-off in clk_q cycles, H = ceil((3N + 8)/4).
 
-=======================================================  ==========================
+=======================================================  ============================
 Event                                                    Edge
-=======================================================  ==========================
+=======================================================  ============================
 APPLY accepted, STATUS[0] rises                          m
-Set derived, cfg_in_ready low                            m to m+64
+Set derived, cfg_in_ready low                            from m, high again from m+64
 Set and load toggle registered                           m+64
 Groups load the spare set, every engine marked pending   m+66
 First block on the new set                               first b with S(b) >= m+68
 Every engine switched, STATUS[0] falls                   m+64+4H
-=======================================================  ==========================
+=======================================================  ============================
 
-H is 43 at N = 54, 44 at 55 and 56, 47 at 59 and 60, 48 at 61, 49 at 62 and
-50 at 63 and 64. Every engine starts a block within 3N+1 clk_f of edge m+66,
+The next command word can be accepted at m+68 at the earliest. H is 43 at
+N = 54, 44 at 55 and 56, 47 at 59 and 60, 48 at 61, 49 at 62 and 50 at 63
+and 64. Every engine starts a block within 3N+1 clk_f of edge m+66,
 so every engine has switched by m+67+3N, and the hold-off ends no earlier than
 m+72+3N. Only then does the former active set become the spare set that the
 next APPLY may load. An engine takes the newest set at its next block start,
@@ -632,7 +633,7 @@ tree stage fails if any sink lies at another depth. The buffers of the
 trunk, the H-tree, the taps and the local trees are SLVT cells. The test mux,
 the root gates, the functional gates and the matching BUFx2 are LVT, as the
 RTL has them. With LVT buffers throughout, the same structure reaches the
-farthest clk_f register in 371 ps at SS (``scripts/latency_budget.tcl``
+farthest clk_f register in 373 ps at SS (``scripts/latency_budget.tcl``
 with BUFFER_VT=L), over the 350 ps limit. The SLVT
 clock buffers are 1,748 cells in run C12 (393 local roots and 1,221
 leaves), 1.4 % of the block against the 28 % limit. The flow keeps every
@@ -704,8 +705,8 @@ more intrinsic delay, and are slower on these lengths (42.2 and 46.2 ps at
 
 The latency of the farthest register is derived stage by stage below by
 ``scripts/latency_budget.tcl``, from the SS and FF Liberty with the wire RC
-of section 8.2.2, for the die of 664 rows (275.40 x 183.60 um) that the
-floorplan sizes with the spare islands (run V08). The script builds the path as a netlist in which every
+of section 8.2.2, for the die of 668 rows (277.02 x 184.68 um) that the
+floorplan sizes with the spare islands for 9 % of growth (run V10). The script builds the path as a netlist in which every
 stage drives its real fanout through a distributed RC, with the clock rule's
 0.13 fF/um on the root, trunk and H-tree nets and M6 at the kit's RC on the
 others. The farthest register lies at a corner of its tap region. Its tap
@@ -726,21 +727,21 @@ Stage                                           SS (ps)   FF (ps)   Sum, SS (ps)
 ==============================================  ========  ========  ============  ============
 clk_f pin through the test mux                  43        24        43            41.9
 Root gate ICGx4                                 30        16        73            30.0
-Trunk buffer 1, 88.7 um of M6                   25        18        98            26.3
-Trunk buffer 2, 44.3 um of M6 and 44.4 of M7    30        22        127           30.4
-H-tree 1, 67.8 um east or west                  36        29        164           35.6
-H-tree 2, 74.6 um of M7 and 52.8 of M6          44        35        207           40.7
-Tap, 30 um to the gate                          32        22        239           26.5
-Gate level, ICGx1 or BUFx2                      28        15        267           26.5
-Local root buffer, 9 leaves over 65.7 um        38        27        305           40.3
-Leaf buffer, 30 registers over 20 um            28        18        332           21.5
+Trunk buffer 1, 89.2 um of M6                   25        18        98            26.3
+Trunk buffer 2, 44.5 um of M6 and 44.7 of M7    30        22        128           30.4
+H-tree 1, 68.2 um east or west                  36        29        164           35.6
+H-tree 2, 75.2 um of M7 and 53.2 of M6          44        35        208           40.7
+Tap, 30 um to the gate                          32        22        240           26.5
+Gate level, ICGx1 or BUFx2                      28        15        268           26.5
+Local root buffer, 9 leaves over 65.7 um        38        27        306           40.3
+Leaf buffer, 30 registers over 20 um            28        18        333           21.5
 ==============================================  ========  ========  ============  ============
 
-The farthest clk_f register is thus at 332 ps at SS and 225 ps at FF, and run
+The farthest clk_f register is thus at 333 ps at SS and 225 ps at FF, and run
 V04 reached 319.7 ps and 217.8 ps. The second trunk buffer drives both level-1
 buffers. In clk_h each level-1 buffer drives 11 level-2 buffers, which the
 script times at 43 ps with all 11 inputs at one point, and the farthest clk_h
-register comes to 341 ps. In run V04 the same stage took 52.8 ps, with 105 ps
+register comes to 342 ps. In run V04 the same stage took 52.8 ps, with 105 ps
 of slew at the level-2 inputs, and the latest clk_h register (a sample
 register of engine 4 in group 5) came to 349.9 ps. A RAM clock pin is two
 cells below its tap and not three, and below the farthest tap it comes to
@@ -757,7 +758,7 @@ the middle of its tap buffer's span, 3 leaves over 20 um) and the nearest
 register (the first gate of the tap buffer at the tap point, one leaf). The
 planned figures below are the derived ones rounded to 5 ps, except where the
 plan keeps a wider margin that the derived figures meet: the latest clk_h and
-clk_q sink at SS (derived 341 ps), the earliest sink at FF (derived 185 ps)
+clk_q sink at SS (derived 342 ps), the earliest sink at FF (derived 185 ps)
 and the skews (derived 35 to 40 ps at SS). They are listed with those
 of run V04 on the routed design. The derivation takes every branch at its rule
 length and so does not give the spread of a routed tree, which is why run
@@ -766,7 +767,7 @@ V04's skews exceed the derived ones.
 ===================================  ========  ========  ============  ============
 Figure                               SS        FF        Run V04, SS   Run V04, FF
 ===================================  ========  ========  ============  ============
-Latest clk_f sink                    330 ps    225 ps    319.7 ps      217.8 ps
+Latest clk_f sink                    335 ps    225 ps    319.7 ps      217.8 ps
 Latest clk_h and clk_q sink          360 ps    230 ps    349.9 ps      250.1 ps
 Earliest sink, any domain            285 ps    175 ps    268.6 ps      176.2 ps
 Skew, clk_f and clk_q                45 ps     30 ps     45.5, 29.6    35.1, 22.5
@@ -818,7 +819,10 @@ only on the leaf buffers between them. Where a chain passes from one group
 to the next (566 of 25,276 hops in run C12), the neighbours share the clock
 only down to the H-tree, and the skew and OCV there can exceed the 22 ps of
 hold that an SDFHx1 gives from Q to SI at FF. Hold repair pads those hops,
-with 66 buffers in clk_h on run C12's tree (2 at SS, 64 at FF).
+with 66 buffers in clk_h on run C12's tree (2 at SS, 64 at FF). The hops are
+timed and repaired in both modes, because in shift every chain, gated
+flip-flops included, runs on test_clk through its own domain's tree
+(section 8.4).
 
 Paths between domains share only the test mux, so at FF the OCV acts on about
 190 ps of separate clock path on each side. A direct clk_f to clk_h or clk_q
@@ -904,6 +908,15 @@ shift. Setup is signed off at SS with 5 % OCV and hold at SS and FF, in both
 modes. In shift mode rst_n and dp_rst_n reach their synchronizers on test_clk
 and are bounded by one test_clk period, as they are by one clk_f period in
 func.
+
+The shift constraints hold neither test_mode nor scan_en constant, because
+the timer passes no rising clock edge through an ICG whose SE is a
+constant 1. They set the mode by case analysis on the selects of the two
+clock muxes and by case analysis 1 on the SE pins of the scan flip-flops,
+the spare flip-flops aside (their islands tie SE low). test_mode and scan_en
+get 2 ns against test_clk's mean arrival, as the scan ports do, so the clock
+gates' SE pins are timed, and every flip-flop behind a gate is clocked by
+test_clk.
 
 8.5  Clock report
 -----------------
@@ -1029,9 +1042,10 @@ buffers were planned at 12 % of the scan-swapped area, and the first global
 route (run G02) read 58.0 % on a die sized so, which is 20 % of growth. With
 the designed clock trees of section 8.2 the growth fell: the first routed run
 of those trees (run V03) held 19,334 um2 of cells for 18,024 um2 scan-swapped,
-7.3 % of growth, and read 49.07 % on a die sized for 21 %. The die is
-therefore sized from the scan-swapped synthesized area plus 7 %, which after
-the rounding to an even row count gives 54.0 % at V03's cell area.
+7.3 % of growth, and read 49.07 % on a die sized for 21 %. With the spare
+islands and the hold reserve of section 13 the growth rose to 9.1 % (runs V08
+and V09, 54.50 % on a die sized for 7 %). The die is therefore sized from the
+scan-swapped synthesized area plus 9 %.
 
 The macro area follows from the LEF sizes of the abstracts. Eight register
 files of 8.36 x 33.6 um give 2,247.2 um2 and two RAMs of 16.72 x 84 um give
@@ -1072,6 +1086,15 @@ um2, 1,845.1 um2 of scan swap) the needed area is::
 which gives 664 rows, a core of 271.08 x 179.28 um, a keep-out of 44.82 um, a
 core less the keep-out of 46,590 um2 and a die of 275.40 x 183.60 um
 (50,563 um2, run V08), within the ceiling of 51,500 um2.
+
+Sized for 9 %, with the synthesized area of the present RTL (16,513.0 um2,
+1,845.1 um2 of scan swap), the needed area is::
+
+    ((16,513.0 + 1,845.1) x 1.09 + 308.5 + 5,056.1) / 0.54 = 46,991 um2
+
+which gives 668 rows, a core of 272.70 x 180.36 um, a keep-out of 45.09 um, a
+core less the keep-out of 47,151 um2 and a die of 277.02 x 184.68 um
+(51,160 um2, run V10), within the ceiling of 51,500 um2.
 
 10.2  Regions
 -------------
@@ -1242,6 +1265,13 @@ phase                                              2     ph
 clk_q_out_divided                                  1     clk_q_out
 =================================================  ====  ================================
 
+Shift leaves the RAM controls and the schedule registers arbitrary, as at
+power-up. Every simulation check of the functional schedule (the RAM port
+checks, the sample buffer loads, the bank rule and the flag entries) is
+therefore held off from shift entry until every unit has seen its own reset
+again in functional mode, while the clock gates' own check holds in every
+mode and stays on.
+
 12  Resets
 ==========
 
@@ -1290,8 +1320,10 @@ visible at the synchronizer output in cycle c+2.
    the three clocks stops low after a complete high phase. clk_f runs on.
 4. Restart. While ph is held, if rst_n is seen high in cycle c, the clocks
    restart at edge Rr = c+1, where ph becomes 0 and clk_h, clk_q and
-   clk_q_out rise together. cfg_reset is released at E = Rr+16, and dp_reset with it unless
-   dp_rst_n is still low, in which case rule 5 releases dp_reset.
+   clk_q_out rise together. The restart counts as a new assertion at
+   A = Rr, so rules 2, 3 and 5 apply from it. If rst_n stays high, cfg_reset
+   is thus released at E = Rr+16, and dp_reset with it unless dp_rst_n is
+   still low, in which case rule 5 releases dp_reset.
 5. Release without a stop. Otherwise cfg_reset is released at the first edge
    E at or after A+16 at which ph becomes 0 and rst_n was not visible low in
    cycle E-2. dp_reset is released at the first such edge at which neither
@@ -1300,7 +1332,7 @@ visible at the synchronizer output in cycle c+2.
    dp_reset is never released before cfg_reset. A rst_n seen while only
    dp_reset is asserted asserts cfg_reset by rule 1 and starts a new hold.
    A reset seen while its own request is already asserted only delays the
-   release, by rule 5.
+   release, by rules 3 to 5.
 7. The release edge E is n = 0 for everything that follows.
 
 12.3  Minimum lengths
@@ -1377,6 +1409,14 @@ low by dp_reset. The ports are described in section 12.5.
 The sample and history RAMs are not reset by either. A sample word is never
 read before it is written after a release (section 3.4), and the fill counter
 covers the history RAMs (section 5.3).
+
+The statistics counters and their valid pipeline are cleared by the datapath
+reset only while no sampled STATS request waits for its snapshot. A request
+sampled before the reset asserts then still takes the valid words presented
+before edge A, and the counters are cleared once its snapshot is taken. A
+STATS accepted at edge A is sampled one clk_f later, so it is answered with
+the counters as cleared (Interface, section 6). The burst state is cleared
+by either reset in every case.
 
 12.5  Ports during reset
 ------------------------

@@ -271,8 +271,22 @@ on past the held corners on 54 changed nets, and the second check::
     corner markers between a changed net and a held net: 0
 
 The scratch route took 776 s (12.3 GB), each check about 190 s (26.5 GB
-peak) and the patches 7 s. The finish stage, views, GDS and sign-off have
-not run on it yet.
+peak) and the patches 7 s.
+
+At the same stage inputs, M11's finish stage passed the wiring comparison
+and the frozen list check (242 of 275 changed nets on M1, the list
+unchanged). Views, GDS and ``make eco-signoff THREADS=11
+SIGNOFF_ARGS=--record`` followed::
+
+    SIGNOFF PASS farnham_dfe_eco, 29 passed
+
+with drc 3 of 3, routing 6 of 6, frozen 8 of 8, equiv 6 of 6 and slack 36 of
+36 among them, setup +62.2 ps at SS and hold +6.7 ps at FF, the figures of
+M06. The --record run left ``runs/signoff.csv`` equal to M06's rows. The own
+checks from the patched copy passed 9 of 9, and the clock report comparison
+failed again with the differences of M06 (up to 0.9 ps, clk_h insertion
+342.1 to 343.0 ps at SS), so ``make eco-signoff`` ended with a failure. The
+reports of M11 were not committed and are not kept.
 
 4  Figures
 ==========
@@ -361,9 +375,10 @@ written again.
 6  Not run
 ==========
 
-No route of the change has yet passed sign-off's drc and routing items (M11
-has not been judged), so
-``runs/signoff.csv`` holds M06's figures of the change (``--record``, a run
-that failed), and no release run of 1.2 has started. The layout picture and
-the generated tables of the change (``runs/m06_layout.png``,
-``doc/used_spares.rst``, the island table) are of M06's database.
+Release 1.2 was not released. Its release run at one commit was not made,
+and the clock report comparison (review row M5) stayed a miss after one
+attempt. The layout picture and the generated tables of the change
+(``runs/m06_layout.png``, ``doc/used_spares.rst``) are of M06's database.
+The metal edit works on release 1.1's database and its stages run at commit
+7ee235d. The layout of release 1.3 is a new run (V10), so those stages are
+no longer part of the build.
