@@ -69,8 +69,20 @@ EV_OUT_HOLD     = 5
 EV_EXPECT_OUT   = 6
 EV_FFE_INVALID  = 7
 EV_END          = 8
+EV_SHIFT        = 9
 
-RESET_KINDS = {"rst": EV_RST, "dp": EV_DP_RST, "both": EV_BOTH_RST}
+RESET_KINDS = {"rst": EV_RST, "dp": EV_DP_RST, "both": EV_BOTH_RST,
+               "shift": EV_SHIFT}
+FULL_KINDS  = ("rst", "both", "shift")
+
+# A segment that ends in scan shift (Specification, section 8.4) leaves every
+# register arbitrary, as power-up does. The bench holds clk_f low, shifts for
+# the event's count of test_clk cycles with rst_n and dp_rst_n high, returns
+# to functional mode and holds rst_n low from the shift's cycle for
+# SHIFT_RESET_LOW clk_f, long enough to stop the clocks from any state. The
+# clocks restart three edges after rst_n rises and the release follows the
+# hold (section 12.2, rules 3 and 4), as at power-up.
+SHIFT_RESET_LOW = 64
 
 
 class ModelError(Exception):
@@ -264,7 +276,18 @@ ResetTiming = collections.namedtuple(
     "ResetTiming", "kind start length assert_edge stopped restart_edge release")
 
 
+def shift_timing(start, length):
+    # clk_f edges are counted on the running clk_f, so the shift itself takes
+    # no edge. Nothing is defined between the shift and the restart, so the
+    # datapath is taken as reset from the edge after the shift starts.
+    restart = start + SHIFT_RESET_LOW + 3
+    return ResetTiming("shift", start, length, start + 1, True, restart,
+                       restart + RESET_HOLD)
+
+
 def reset_timing(kind, start, length):
+    if kind == "shift":
+        return shift_timing(start, length)
     # A captured request is held until the sequencer acts on it, so a pulse of
     # three clk_f cycles is never lost whatever its phase.
     if length < 3:
@@ -538,11 +561,6 @@ class Lane:
         pcs_count = 0
         if stop >= FIRST_PCS_EDGE:
             pcs_count = (stop - FIRST_PCS_EDGE) // 4 + 1
-        ffe_count = PCS_RESULT_WORDS * pcs_count
-        if len(segment.words) < ffe_count:
-            raise ModelError("segment needs %d input words" % ffe_count)
-        stream = Stream(segment.words[:ffe_count])
-
         log = []
         events = []
         responses = []
@@ -560,6 +578,12 @@ class Lane:
             responses.append(entry)
             self.check_command_window(entry, segment, timing)
 
+        pcs_count = max(pcs_count, self.stats_words_needed(responses, timing))
+        ffe_count = PCS_RESULT_WORDS * pcs_count
+        if len(segment.words) < ffe_count:
+            raise ModelError("segment needs %d input words" % ffe_count)
+        stream = Stream(segment.words[:ffe_count])
+
         # result words and PCS words
         pcs_words = []
         for k in range(pcs_count):
@@ -570,6 +594,8 @@ class Lane:
                 results = self.block_results(stream, b)
                 symbols += results[RESULT_WORD * part:RESULT_WORD * (part + 1)]
                 valid = valid and stream.result_valid(j)
+            if timing is not None and pcs_load_edge(k) >= timing.assert_edge:
+                valid = False
             pcs_words.append((valid, symbols))
 
         # statistics snapshots
@@ -579,13 +605,15 @@ class Lane:
             if not entry.get("stats"):
                 continue
             edge = entry["edge"]
-            if timing is not None and edge >= segment.end_cycle:
-                if self.base + edge < self.base + timing.assert_edge + 4:
-                    raise ModelError("STATS too close to the reset assertion")
+            if timing is not None and edge >= timing.assert_edge:
+                # Accepted while the datapath reset is asserted: answered
+                # with the counters as cleared (Interface, section 6).
                 entry["responses"] = self.split_counters([0] * 6)
                 entry["window"] = None
                 continue
-            last = (edge + STATS_WINDOW - FIRST_PCS_EDGE) // 4
+            last = self.stats_last_word(edge)
+            entry["cut"] = timing is not None and \
+                pcs_load_edge(last) >= timing.assert_edge
             if last >= pcs_count:
                 raise ModelError("STATS covers PCS words that are not known")
             first = next_word
@@ -632,13 +660,33 @@ class Lane:
 
         # next segment
         if timing is not None:
-            full = segment.end_kind in ("rst", "both")
+            full = segment.end_kind in FULL_KINDS
             self.base += timing.release
             self.segment_index += 1
             if full:
                 self.full_reset()
             self.block_cache = {}
         return result
+
+    @staticmethod
+    def stats_last_word(edge):
+        # A STATS accepted at clk_q edge m holds the PCS words presented up
+        # to m+4 (Interface, section 6).
+        return (edge + STATS_WINDOW - FIRST_PCS_EDGE) // 4
+
+    def stats_words_needed(self, responses, timing):
+        # A STATS accepted at edge m before the reset asserts at edge A
+        # (m+4 <= A) keeps its window. The PCS words presented after the
+        # reset's port edge, up to m+4, are then part of the segment: those
+        # before A as computed, one presented at A with pcs_valid low
+        # (Specification, section 12.5).
+        if timing is None:
+            return 0
+        needed = 0
+        for entry in responses:
+            if entry.get("stats") and entry["edge"] < timing.assert_edge:
+                needed = max(needed, self.stats_last_word(entry["edge"]) + 1)
+        return needed
 
     def check_command_window(self, entry, segment, timing):
         if timing is None:
@@ -647,7 +695,7 @@ class Lane:
         if entry["in_reset"] and last_edge >= timing.release - 8:
             raise ModelError("cfg word during dp_rst_n accepted too close to"
                              " the release")
-        full = segment.end_kind in ("rst", "both")
+        full = segment.end_kind in FULL_KINDS
         answered = entry["opcode"] in (OP_READ, OP_STATS)
         if full and answered and \
                 self.busy_until > self.base + segment.end_cycle:

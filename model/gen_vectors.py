@@ -238,33 +238,82 @@ def run_config(engines):
                           ("end", end, 0))]
 
 
+# test_clk cycles of the scan shift in run rst_alone: more than the longest
+# scan chain of the netlist (1,810 flip-flops), so that a shift through the
+# chains replaces every register's value.
+SHIFT_CYCLES = 2000
+
+
 def run_rst_alone(engines):
     channel = Channel(404, **DEFAULT_CHANNEL)
     first_end = 1001
     second_end = 1300
+    third_end = 900
     first = [at(16, write(fm.REG_H1, 12)),
              at(40, write(fm.REG_NOISE, 4)),
              at(64, apply_command()),
              at(400, read(fm.REG_H1))]
     second = [at(0, read(fm.REG_H1)),
               at(24, read(fm.REG_NOISE)),
-              at(48, read(fm.REG_STATUS))]
+              at(48, read(fm.REG_STATUS)),
+              at(72, write(fm.REG_H1, 12)),
+              at(96, write(fm.REG_RELIABILITY, 0x32)),
+              at(120, apply_command()),
+              at(1000, stats())]
+    third = [at(0, read(fm.REG_H1)),
+             at(24, read(fm.REG_RELIABILITY)),
+             at(48, read(fm.REG_STATUS)),
+             at(700, stats())]
     text = ("A non-default set (H1 12, NOISE 4) is applied early, then rst_n"
             " alone falls in mid-traffic for 40 cycles, long enough for the"
             " dividers to stop. After the release the registers and the"
             " engines are back to the defaults. An FFE word and a READ are"
-            " presented in cycle 0 of the new segment.")
+            " presented in cycle 0 of the new segment. H1 12 and RT 3 are"
+            " then applied again, and after 1,300 cycles of traffic the block"
+            " enters scan shift with rst_n and dp_rst_n high: clk_f is held"
+            " low, test_mode and scan_en are 1, test_clk toggles for %d"
+            " cycles of 10 ns with random scan_in, and the configuration"
+            " inputs are idle. clk_q_out must carry test_clk and no"
+            " simulation check may fire. The block then returns to"
+            " functional mode and rst_n is held low for %d cycles from the"
+            " shift, as at power-up. After that reset the registers and the"
+            " engines are back to the defaults and every output is checked"
+            " again." % (SHIFT_CYCLES, fm.SHIFT_RESET_LOW))
     return text, [
         segment(channel.words(words_for(first_end)), first,
                 end=("rst", first_end, 40)),
         segment(channel.words(words_for(second_end)), second,
-                end=("end", second_end, 0))]
+                end=("shift", second_end, SHIFT_CYCLES)),
+        segment(channel.words(words_for(third_end)), third,
+                end=("end", third_end, 0))]
+
+
+# STATS near a datapath reset: the STATS is accepted at clk_q edge
+# STATS_EDGE of its segment and dp_rst_n falls at STATS_EDGE plus each offset
+# below (cycle m-8 to m+5), so that the reset asserts at A = m-4, m, m+4
+# (falls at m-3 to m), m+8 (m+1 to m+4) and m+12. The previous STATS of the
+# segment is 69 PCS words earlier. Pulse lengths vary between the minimum of
+# 3 clk_f and longer pulses.
+STATS_EDGE = 540
+STATS_RESET_OFFSETS = ((-8, 3), (-4, 3), (-3, 3), (-2, 4), (-1, 3), (0, 3),
+                       (1, 3), (2, 9), (3, 3), (4, 3), (5, 3))
+
+
+def stats_reset_segments(channel):
+    segments = []
+    for offset, length in STATS_RESET_OFFSETS:
+        end = STATS_EDGE + offset
+        words = channel.words(words_for(STATS_EDGE + 16))
+        commands = [at(260, stats()), at(STATS_EDGE - 4, stats())]
+        segments.append(segment(words, commands, end=("dp", end, length)))
+    return segments
 
 
 def run_dprst_alone(engines):
     channel = Channel(505, **DEFAULT_CHANNEL)
     first_end = 1002
     second_end = 1400
+    last_end = 700
     first = [at(16, write(fm.REG_H1, 10)),
              at(40, write(fm.REG_NOISE, 6))]
     first += spaced(64, level_writes((-40, -14, 14, 40)))
@@ -275,16 +324,31 @@ def run_dprst_alone(engines):
               at(1032, stats())]
     second = [at(0, read(fm.REG_LEVEL0)),
               at(1200, stats())]
+    last = [at(120, read(fm.REG_LEVEL0)),
+            at(600, stats())]
     text = ("A non-default set (H1 10, levels 14 and 40, NOISE 6, RS 3) is"
             " applied, then dp_rst_n alone falls in mid-traffic for 160"
             " cycles. During the reset a READ is answered and a STATS returns"
             " zero counters. After the release the applied set is still in"
-            " use and every delivered word is checked.")
+            " use and every delivered word is checked. Segments 2 to 12 each"
+            " accept a STATS at clk_q edge m = %d, 69 PCS words after the"
+            " previous STATS, and dp_rst_n falls in cycle m%+d to m%+d, one"
+            " cycle a segment, for 3 to 9 cycles. Where the datapath reset"
+            " asserts after m (at A = m+4, m+8 or m+12) the snapshot holds the"
+            " valid PCS words presented before A; where it asserts at m-4 or"
+            " m the STATS is one during dp_rst_n and returns zero counters."
+            " The first STATS of every later segment shows that the reset"
+            " cleared the counters." % (
+                STATS_EDGE, STATS_RESET_OFFSETS[0][0],
+                STATS_RESET_OFFSETS[-1][0]))
     return text, [
         segment(channel.words(words_for(first_end)), first,
                 end=("dp", first_end, 160)),
         segment(channel.words(words_for(second_end)), second,
-                end=("end", second_end, 0))]
+                end=("dp", second_end, 3))] + \
+        stats_reset_segments(channel) + [
+        segment(channel.words(words_for(last_end)), last,
+                end=("end", last_end, 0))]
 
 
 def run_apply_in_dprst(engines):
@@ -628,6 +692,13 @@ def describe(name, text, engines, results, segments):
     for result, seg in zip(results, segments):
         if seg.end_kind == "end":
             ending = "end of run at cycle %d" % seg.end_cycle
+        elif seg.end_kind == "shift":
+            timing = result["timing"]
+            ending = ("scan shift after cycle %d for %d test_clk cycles, then"
+                      " rst_n low for %d cycles, clocks restarted at edge %d,"
+                      " released at edge %d" % (
+                          seg.end_cycle, seg.end_length, fm.SHIFT_RESET_LOW,
+                          timing.restart_edge, timing.release))
         else:
             timing = result["timing"]
             port = {"rst": "rst_n", "dp": "dp_rst_n",
@@ -683,6 +754,9 @@ def describe(name, text, engines, results, segments):
                     detail = "no PCS word yet"
                 else:
                     detail = "PCS words %d..%d" % window
+                if window is not None and entry.get("cut"):
+                    detail += (", word %d presented at the reset's assertion"
+                               " with pcs_valid low" % window[1])
             if entry["responses"] and not entry.get("stats"):
                 detail = "returns %04x" % entry["responses"][0]
             lines.append("  seg %d  cycle %5d  edge %5d  %-18s %s" % (

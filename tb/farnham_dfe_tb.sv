@@ -23,6 +23,13 @@ module farnham_dfe_tb;
   localparam longint CFG_TIMEOUT     = 2000;
   localparam longint FIRST_CFG_EDGE  = 8;
 
+  // Scan shift (Specification, section 8.4): the event that starts it, the
+  // test_clk period, and the cycles of rst_n low that follow a shift, from
+  // its own cycle, as at power-up (model: SHIFT_RESET_LOW).
+  localparam int     KIND_SHIFT      = 9;
+  localparam real    TEST_CLK_NS     = 10.0;
+  localparam longint SHIFT_RESET_LOW = POWERUP_LOW;
+
   localparam int KIND_CFG_IN     = 1;
   localparam int KIND_RST        = 2;
   localparam int KIND_DP_RST     = 3;
@@ -114,10 +121,17 @@ module farnham_dfe_tb;
   realtime clk_q_fall;
   int      high_ps;
   int      low_ps;
+  bit      clk_f_held = 1'b0;
 
+  // clk_f_held stops clk_f low for a scan shift. The clock resumes with a
+  // full low phase after its release.
   task automatic run_clock();
     forever begin
       #(low_ps / 1000.0);
+      if (clk_f_held) begin
+        wait (!clk_f_held);
+        #(low_ps / 1000.0);
+      end
       rise_time = $realtime;
       clk_f = 1'b1;
       #(high_ps / 1000.0);
@@ -146,6 +160,7 @@ module farnham_dfe_tb;
   longint restart_edge;
   longint release_edge;
   longint powerup_restart;
+  longint stop_check_from;
   longint judge_from;
 
   // Port levels of the last cycles: index 1 is cycle c-1, as seen in cycle c.
@@ -192,6 +207,8 @@ module farnham_dfe_tb;
   longint rst_low_until;
   longint dp_low_until;
   longint ready_low_until;
+  int     shift_cycles;
+  int     shifts_done;
 
   logic [15:0] cfg_queue [$];
   bit          presenting;
@@ -482,10 +499,11 @@ module farnham_dfe_tb;
     now_cfg_out_valid = cfg_out_valid;
     now_cfg_out_data  = cfg_out_data;
 
-    // Power-up stop
+    // Stop at power-up and after a scan shift, both with rst_n held long
     if (!locked) begin
-      if (c >= POWERUP_LOW - 8 && c < powerup_restart && now_clk_q_out !== 1'b0) begin
-        fail("clk_q_out is not stopped low while rst_n is held low at power-up");
+      if (c >= stop_check_from && c < powerup_restart && now_clk_q_out !== 1'b0) begin
+        fail(shifts_done == 0 ? "clk_q_out is not stopped low while rst_n is held low at power-up"
+                              : "clk_q_out is not stopped low while rst_n is held low after scan shift");
       end
     end
 
@@ -708,6 +726,9 @@ module farnham_dfe_tb;
         end
         KIND_CFG_OUT: ;
         KIND_FFE_GAP: ;
+        KIND_SHIFT: begin
+          shift_cycles = int'(argument);
+        end
         KIND_END: begin
           if (event_segment != segment_count - 1) begin
             fail("vectors: end-of-run event outside the last segment");
@@ -773,6 +794,96 @@ module farnham_dfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Scan shift
+  // --------------------------------------------------------------------------
+  // Entered in cycle c, after the cycle's inputs are driven: clk_f is held
+  // low, test_mode and scan_en go to 1, and test_clk toggles for the given
+  // count of periods with random scan_in, rst_n and dp_rst_n high and the
+  // configuration inputs idle (Specification, section 8.4). clk_q_out must
+  // carry test_clk. Shift leaves every register arbitrary, so no other
+  // output is judged from here until the clocks restart after the reset
+  // that follows: back in functional mode rst_n is held low from cycle c for
+  // SHIFT_RESET_LOW cycles, which stops the clocks from any state, and the
+  // run goes on as after power-up.
+  task automatic run_shift(input longint c, input int count);
+    realtime half;
+
+    half = TEST_CLK_NS / 2.0;
+    if (presenting || cfg_queue.size() != 0) begin
+      fail("vectors: a cfg_in word is still waiting when scan shift starts");
+    end
+    if (rst_low_until > c || dp_low_until > c || sequencer != SEQ_RUNNING) begin
+      fail("vectors: scan shift starts during a reset");
+    end
+    if (verbose > 0) begin
+      $display("bench: scan shift after cycle %0d for %0d test_clk cycles", c, count);
+    end
+
+    // Nothing is judged from here to the restart
+    segment_assert[segment] = c + 1;
+    locked          = 1'b0;
+    sampled_once    = 1'b0;
+    judge_from      = 64'h7fff_ffff_ffff_ffff;
+    pcs_quiet_from  = 64'h7fff_ffff_ffff_ffff;
+    pcs_quiet_until = 64'h7fff_ffff_ffff_ffff;
+    cfg_quiet_from  = 64'h7fff_ffff_ffff_ffff;
+    cfg_quiet_until = 64'h7fff_ffff_ffff_ffff;
+    ready_from      = 64'h7fff_ffff_ffff_ffff;
+    sequencer       = SEQ_POWERUP;
+    phase           = 3;
+    capture_rst     = 1'b0;
+    capture_dp      = 1'b0;
+    cfg_episode     = 1'b0;
+
+    // clk_f stops low; both clocks are low while the mode changes
+    clk_f_held = 1'b1;
+    #(half);
+    test_mode     = 1'b1;
+    scan_en       = 1'b1;
+    rst_n         = 1'b1;
+    dp_rst_n      = 1'b1;
+    cfg_in_valid  = 1'b0;
+    cfg_in_data   = '0;
+    cfg_out_ready = 1'b0;
+    ffe_valid     = 1'b0;
+    scan_in       = 16'($urandom);
+    #(half);
+    for (int i = 0; i < count; i++) begin
+      test_clk = 1'b1;
+      #(half / 2.0);
+      if (clk_q_out !== 1'b1) begin
+        fail($sformatf("scan shift: clk_q_out is %b while test_clk is high (test_clk cycle %0d)",
+                       clk_q_out, i));
+      end
+      #(half / 2.0);
+      test_clk = 1'b0;
+      #(half / 2.0);
+      if (clk_q_out !== 1'b0) begin
+        fail($sformatf("scan shift: clk_q_out is %b while test_clk is low (test_clk cycle %0d)",
+                       clk_q_out, i));
+      end
+      scan_in   = 16'($urandom);
+      ffe_data  = random_ffe_data();
+      #(half / 2.0);
+    end
+
+    // Back to functional mode with rst_n low, then clk_f runs again
+    #(half);
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    rst_n           = 1'b0;
+    rst_low_until   = c + SHIFT_RESET_LOW;
+    powerup_restart = rst_low_until + 3;
+    stop_check_from = rst_low_until - 8;
+    shifts_done++;
+    #(half);
+    last_cfg_in_valid  = cfg_in_valid;
+    last_cfg_out_ready = cfg_out_ready;
+    clk_f_held = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main loop
   // --------------------------------------------------------------------------
   initial begin
@@ -810,6 +921,9 @@ module farnham_dfe_tb;
     dp_low_until    = 0;
     ready_low_until = 0;
     powerup_restart = POWERUP_LOW + 3;
+    stop_check_from = POWERUP_LOW - 8;
+    shift_cycles    = 0;
+    shifts_done     = 0;
     pcs_quiet_from  = 64'h7fff_ffff_ffff_ffff;
     pcs_quiet_until = 64'h7fff_ffff_ffff_ffff;
     cfg_quiet_from  = 64'h7fff_ffff_ffff_ffff;
@@ -873,6 +987,10 @@ module farnham_dfe_tb;
       check_outputs(cycle);
       apply_events(cycle);
       drive_inputs(cycle);
+      if (shift_cycles > 0) begin
+        run_shift(cycle, shift_cycles);
+        shift_cycles = 0;
+      end
 
       if (cycle >= longint'(max_cycles)) begin
         fail($sformatf("watchdog: no end of run after %0d clk_f cycles", max_cycles));
