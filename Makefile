@@ -32,7 +32,7 @@ COMMON     := flow/platform.tcl
 SPARE_TABLE := flow/spare_islands.tsv
 
 .PHONY: all synth floorplan spares pdn place scan cts cts-hold grt route eco finish gds views test \
-        check-model grid-drc early check-floorplan four-state scan-flush own-checks selftest-checks signoff clean
+        check-model grid-drc early check-floorplan check-shift-clocks four-state scan-flush own-checks selftest-checks signoff clean
 all: gds views
 
 # ----------------------------------------------------------------------------
@@ -222,6 +222,12 @@ early: place
 check-floorplan: scan
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log; \
 	  exit $${PIPESTATUS[0]}
+
+# Under the shift constraints every register clock pin of the stitched
+# design must receive a rising test_clk edge.
+check-shift-clocks: scan
+	ODB=$(BUILD)/4_scan.odb SDC=constraints/shift.sdc REPORT=$(BUILD)/logs/shift_clocks.rpt \
+	  $(OPENROAD) scripts/check_shift_clocks.tcl
 
 # Four-state reset simulation of the RTL and the synthesized netlist, and the
 # scan flush through the stitched placed netlist

@@ -305,6 +305,18 @@ flush flush_spare_listed "$work/flush_spare_spliced/netlist.v" "$work/spare_list
 expect_bad flush_spare_listed good_flush "chain 3 .* holds the spare flip-flop $spare"
 
 # ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+# The earlier shift constraints hold scan_en at 1, which leaves the
+# flip-flops behind the leaf clock gates with a falling edge only.
+run good_shift_clocks check_shift_clocks ODB="$scan" SDC=constraints/shift.sdc
+expect_good good_shift_clocks PASS
+
+run shift_scan_en_held check_shift_clocks ODB="$scan" \
+  SDC=tests/cases/shift_clocks/scan_en_held.sdc
+expect_bad shift_scan_en_held good_shift_clocks "falling edge only [0-9]+"
+
+# ----------------------------------------------------------------------------
 # Database with a clock tree
 # ----------------------------------------------------------------------------
 run good_clock clock_report ODB="$tree" SDC="$sdc"
