@@ -339,3 +339,34 @@ statistics inputs lie in the unit that holds 1.1's worst setup path, so their
 slack and the distance of each pair were read before the edit point was fixed
 (section 14.2). The ID decode must include the reply state as well as the
 address, because every command header loads the address register.
+
+9  Faults mended in release 1.3
+================================
+
+Three faults were shown on release 1.1, each with a failing case. Release 1.3
+mends them in the RTL, the simulation checks and the shift constraints, and
+lays the block out again (run V10). They are listed below.
+
+===  ========================================  ========  ========================================  ==============================
+ID   Failing case                              Severity  Fix, or reason for none                   Covered by
+===  ========================================  ========  ========================================  ==============================
+R1   A STATS accepted at edge m, with the      serious   The datapath reset clears the counters    bench run dprst_alone, with
+     datapath reset asserted at A = m+4 or               and their valid pipeline only while no    dp_rst_n falling in each cycle
+     m+8, returns all twelve words as 0: the             sampled request waits for its snapshot.   from m-8 to m+5; it fails on
+     reset clears the counters before the                A STATS accepted at A is sampled one      48 words on the earlier RTL
+     marked word copies them.                            clk_f later, so it is still answered as
+                                                         cleared (Specification, section 12.4).
+R2   In shift with rst_n high, the sample      minor     engine_group and reorder_buffer keep a    bench run rst_alone (2,000
+     RAM's read-after-write check fires                  check enable that test_mode clears and    test_clk periods after traffic,
+     within a few test_clk cycles, since the             their own datapath reset sets again in    then a reset and traffic); it
+     schedule checks assume the functional               functional mode. Every schedule check     stops on the sample RAM check
+     schedule in every mode.                             follows it; the clock gate check stays    with the earlier checks
+                                                         on in every mode.
+R3   The shift constraints held scan_en at     serious   The shift constraints hold SE at 1 on     own check of the shift clocks,
+     1, so the timer passed no rising edge               the scan flip-flops alone, and scan_en    19,095 pins failing on the
+     through the leaf gates and 19,095 of                is timed at the gates' SE pins            earlier constraints;
+     25,362 register clock pins had no shift             (Specification, section 8.4). The chain   shift sign-off of run V10
+     clock. Shift sign-off covered the                   hops were already timed in func, since
+     ungated quarter of the flip-flops.                  the SI pin's unconditional checks hold
+                                                         with SE at 0.
+===  ========================================  ========  ========================================  ==============================

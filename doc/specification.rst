@@ -1614,6 +1614,11 @@ Release 1.2 changes the function of the block in metal only, on the routed
 base of release 1.1. Every cell, its place and orientation, the fill and every
 shape through M1 stay as in 1.1, and only V1 and the layers above change.
 
+The change was not released. Its metal edit works on release 1.1's database,
+and its stages (sections 14.2 to 14.4) run at commit 7ee235d. Release 1.3 is
+laid out anew, so on it the change is carried only as the patch of section
+14.3, applied to the sources and run by the bench.
+
 14.1  Function
 --------------
 
@@ -1702,9 +1707,9 @@ beside the unit's worst path (+62.1 ps, sign-off of run V09).
 14.3  Patch and sign-off
 ------------------------
 
-The base's RTL, bench, model, tests and stage scripts stay as released, so
-that ``make`` rebuilds 1.1 and the layout digest holds it. The change is a
-patch in ``eco/`` that ``make eco-source`` applies to a copy of the sources
+At commit 7ee235d the base's RTL, bench, model, tests and stage scripts stay
+as released, so that ``make`` rebuilds 1.1 and the layout digest holds it.
+The change is a patch in ``eco/`` that ``make eco-source`` applies to a copy of the sources
 (RTL, model, bench, four-state bench). The copy's vectors are generated again
 from its model. The patched RTL is written in the form of the metal edit: the
 XOR stands at the collector input, and the level 2 increment register takes

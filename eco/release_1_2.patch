@@ -21,7 +21,7 @@
  
  # ----------------------------------------------------------------------------
  # Registers and commands
-@@ -193,9 +193,13 @@
+@@ -205,9 +205,13 @@
      return results
  
  
@@ -38,7 +38,7 @@
  def slicer_level(sample, config):
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -399,6 +399,34 @@
+@@ -463,6 +463,34 @@
                            end=("end", end, 0))]
  
  
@@ -73,7 +73,7 @@
  def block_flag_words(random, count, density):
      # Every word is near L3 with the default set, so LEVEL3 and LOWREL count
      # every delivered symbol. Blocks with an invalid word are drawn at random,
-@@ -446,6 +474,7 @@
+@@ -510,6 +538,7 @@
      ("holdoff", run_holdoff),
      ("rs_zero", run_rs_zero),
      ("block_flags", run_block_flags),
@@ -83,7 +83,7 @@
  
 --- a/rtl/dfe_engine.sv
 +++ b/rtl/dfe_engine.sv
-@@ -308,8 +308,13 @@
+@@ -309,8 +309,13 @@
      .gated_clk   (collector_clock)
    );
  
@@ -100,7 +100,7 @@
      if (reset)
 --- a/rtl/link_statistics.sv
 +++ b/rtl/link_statistics.sv
-@@ -143,9 +143,16 @@
+@@ -155,9 +155,16 @@
      else
        last_low <= low[24];
  
@@ -119,7 +119,7 @@
 +  end
  
    always_ff @(posedge clk_f)
-     if (dp_reset)
+     if (dp_clear)
 --- a/rtl/packet_decoder.sv
 +++ b/rtl/packet_decoder.sv
 @@ -40,7 +40,7 @@
@@ -133,11 +133,10 @@
    // set load, ceil((3N + 8) / 4).
 --- a/tb/farnham_dfe_tb.sv
 +++ b/tb/farnham_dfe_tb.sv
-@@ -31,6 +31,21 @@
-   localparam int KIND_CFG_OUT    = 6;
+@@ -39,6 +39,21 @@
    localparam int KIND_FFE_GAP    = 7;
    localparam int KIND_END        = 8;
-+
+ 
 +  localparam logic [3:0]  OP_WRITE    = 4'd1;
 +  localparam logic [3:0]  OP_READ     = 4'd2;
 +  localparam logic [3:0]  OP_STATS    = 4'd4;
@@ -152,10 +151,11 @@
 +
 +  // Default LEVEL0 to LEVEL3 as 7-bit samples (-48, -16, 16, 48)
 +  localparam logic [6:0] DEFAULT_LEVEL [4] = '{7'h50, 7'h70, 7'h10, 7'h30};
- 
++
    // --------------------------------------------------------------------------
    // Design under test
-@@ -212,6 +227,23 @@
+   // --------------------------------------------------------------------------
+@@ -229,6 +244,23 @@
    logic         last_cfg_out_ready;
  
    // --------------------------------------------------------------------------
@@ -179,12 +179,10 @@
    // Failure reporting
    // --------------------------------------------------------------------------
    int  errors = 0;
-@@ -265,6 +297,173 @@
-   function automatic bit cfg_quiet(input longint c);
-     return c >= cfg_quiet_from && c < cfg_quiet_until;
+@@ -284,6 +316,173 @@
    endfunction
-+
-+  // --------------------------------------------------------------------------
+ 
+   // --------------------------------------------------------------------------
 +  // Symbol bit pairs
 +  // --------------------------------------------------------------------------
 +  // Levels 0 to 3 are delivered as the PAM4 Gray pairs 00, 01, 11 and 10.
@@ -350,10 +348,12 @@
 +      end
 +    end
 +  endtask
- 
-   // --------------------------------------------------------------------------
++
++  // --------------------------------------------------------------------------
    // Vector loading
-@@ -448,6 +647,11 @@
+   // --------------------------------------------------------------------------
+   task automatic load_vectors();
+@@ -465,6 +664,11 @@
          cfg_quiet_until = c + 4;
          ready_from      = c + FIRST_CFG_EDGE;
        end
@@ -365,7 +365,7 @@
        capture_rst = 1'b0;
        capture_dp  = 1'b0;
        cfg_episode = 1'b0;
-@@ -542,6 +746,7 @@
+@@ -560,6 +764,7 @@
              $display("bench: cfg_out word %0d %04h at cycle %0d", response_index,
                       last_cfg_out_data, c);
            end
@@ -373,7 +373,7 @@
            response_index++;
          end else if (last_cfg_out_valid === 1'b1 && !cfg_quiet(c)) begin
            if (now_cfg_out_valid !== 1'b1) begin
-@@ -562,6 +767,7 @@
+@@ -580,6 +785,7 @@
          end
          if (presenting && last_cfg_in_valid === 1'b1 && last_cfg_in_ready === 1'b1) begin
            presenting = 1'b0;
@@ -381,7 +381,7 @@
            if (verbose > 0) begin
              $display("bench: cfg_in word %04h taken at n=%0d of segment %0d (presented at n=%0d)",
                       presented_word, c - segment_release[segment], segment,
-@@ -588,13 +794,17 @@
+@@ -606,13 +812,17 @@
                end else if (expected_valid && now_pcs_data !== expected_data) begin
                  for (int i = 0; i < 100; i++) begin
                    if (now_pcs_data[5*i +: 5] !== expected_data[5*i +: 5]) begin
@@ -400,7 +400,7 @@
                words_checked[segment]++;
                if (segment == 0 && k >= 1) begin
                  workload_words++;
-@@ -639,6 +849,19 @@
+@@ -657,6 +867,19 @@
      if (sequencer != SEQ_RUNNING) begin
        fail("run ends inside a reset");
      end
@@ -420,7 +420,7 @@
  
      if (test_name == "workload" && errors == 0) begin
        if (workload_words == 0) begin
-@@ -654,8 +877,8 @@
+@@ -672,8 +895,8 @@
        for (int s = 0; s < segment_count; s++) begin
          total_words += words_checked[s];
        end
@@ -431,7 +431,7 @@
        finished = 1'b1;
        $display("BENCH PASS");
      end
-@@ -806,6 +1029,16 @@
+@@ -917,6 +1140,16 @@
      sampled_once    = 1'b0;
      workload_valid  = 0;
      workload_words  = 0;

@@ -83,5 +83,5 @@ M07  none        corner rounds   round 1 left 6 violations       -         -    
 M08  none        corner rounds   M3 corners 62 to 14 in a round  -         -          0         6 M2 corners    51 nets again     m01_metal_change.rst
 M09  none        corner rounds   stopped: as M07, 8 violations   -         -          0         8 (router)      54 nets again     m01_metal_change.rst
 M10  none        line-end patch  68 corners closed, none new     -         -          0         0 corners       68 patches        m01_metal_change.rst
-M11  see record  ECO route       68 line ends run on, 0 left     -         -          0         0 corners       275 nets          m01_metal_change.rst
+M11  907f971     sign-off, PASS  +62.2 (SS, all clocks)          0         +6.7 FF    0         0 (deck)        275 nets          m01_metal_change.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
