@@ -31,6 +31,8 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # The specification budgets the ports in functional mode only. Shift keeps
 # the same figures against test_clk, and gives the scan ports 2 ns each way.
+# scan_en is timed at the clock gates' SE pins in shift and takes the scan
+# ports' budget.
 
 [[timing.port]]
 name      = ["ffe_data*", "ffe_valid"]
@@ -49,7 +51,7 @@ modes     = ["shift"]
 output_ns = [0.0, 1.7]
 
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "test_mode"]
+name      = ["scan_in*", "scan_out*", "test_mode", "scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
