@@ -431,8 +431,8 @@
        finished = 1'b1;
        $display("BENCH PASS");
      end
-@@ -917,6 +1140,16 @@
-     sampled_once    = 1'b0;
+@@ -920,6 +1143,16 @@
+     presented_since = 0;
      workload_valid  = 0;
      workload_words  = 0;
 +    owed_responses  = 0;

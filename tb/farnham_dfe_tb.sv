@@ -794,6 +794,27 @@ module farnham_dfe_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Power-up state of the model
+  // --------------------------------------------------------------------------
+  // As at power-up, nothing is judged until the clocks restart after the
+  // next long rst_n.
+  task automatic start_unjudged();
+    sequencer       = SEQ_POWERUP;
+    phase           = 3;
+    locked          = 1'b0;
+    capture_rst     = 1'b0;
+    capture_dp      = 1'b0;
+    cfg_episode     = 1'b0;
+    sampled_once    = 1'b0;
+    judge_from      = 64'h7fff_ffff_ffff_ffff;
+    pcs_quiet_from  = 64'h7fff_ffff_ffff_ffff;
+    pcs_quiet_until = 64'h7fff_ffff_ffff_ffff;
+    cfg_quiet_from  = 64'h7fff_ffff_ffff_ffff;
+    cfg_quiet_until = 64'h7fff_ffff_ffff_ffff;
+    ready_from      = 64'h7fff_ffff_ffff_ffff;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Scan shift
   // --------------------------------------------------------------------------
   // Entered in cycle c, after the cycle's inputs are driven: clk_f is held
@@ -821,19 +842,7 @@ module farnham_dfe_tb;
 
     // Nothing is judged from here to the restart
     segment_assert[segment] = c + 1;
-    locked          = 1'b0;
-    sampled_once    = 1'b0;
-    judge_from      = 64'h7fff_ffff_ffff_ffff;
-    pcs_quiet_from  = 64'h7fff_ffff_ffff_ffff;
-    pcs_quiet_until = 64'h7fff_ffff_ffff_ffff;
-    cfg_quiet_from  = 64'h7fff_ffff_ffff_ffff;
-    cfg_quiet_until = 64'h7fff_ffff_ffff_ffff;
-    ready_from      = 64'h7fff_ffff_ffff_ffff;
-    sequencer       = SEQ_POWERUP;
-    phase           = 3;
-    capture_rst     = 1'b0;
-    capture_dp      = 1'b0;
-    cfg_episode     = 1'b0;
+    start_unjudged();
 
     // clk_f stops low; both clocks are low while the mode changes
     clk_f_held = 1'b1;
@@ -899,12 +908,7 @@ module farnham_dfe_tb;
     errors          = 0;
     finished        = 1'b0;
     cycle           = -1;
-    sequencer       = SEQ_POWERUP;
-    phase           = 3;
-    locked          = 1'b0;
-    capture_rst     = 1'b0;
-    capture_dp      = 1'b0;
-    cfg_episode     = 1'b0;
+    start_unjudged();
     assert_edge     = 0;
     restart_edge    = 0;
     release_edge    = 0;
@@ -914,7 +918,6 @@ module farnham_dfe_tb;
     presenting      = 1'b0;
     presented_word  = '0;
     presented_since = 0;
-    sampled_once    = 1'b0;
     workload_valid  = 0;
     workload_words  = 0;
     rst_low_until   = POWERUP_LOW;
@@ -924,11 +927,6 @@ module farnham_dfe_tb;
     stop_check_from = POWERUP_LOW - 8;
     shift_cycles    = 0;
     shifts_done     = 0;
-    pcs_quiet_from  = 64'h7fff_ffff_ffff_ffff;
-    pcs_quiet_until = 64'h7fff_ffff_ffff_ffff;
-    cfg_quiet_from  = 64'h7fff_ffff_ffff_ffff;
-    cfg_quiet_until = 64'h7fff_ffff_ffff_ffff;
-    ready_from      = 64'h7fff_ffff_ffff_ffff;
     foreach (rst_low_history[i]) rst_low_history[i] = 1'b1;
     foreach (dp_low_history[i]) dp_low_history[i] = 1'b0;
     foreach (segment_release[i]) segment_release[i] = 64'h7fff_ffff_ffff_ffff;
@@ -963,7 +961,6 @@ module farnham_dfe_tb;
     rise_time   = 0.0;
     clk_q_rise  = 0.0;
     clk_q_fall  = 0.0;
-    judge_from  = 64'h7fff_ffff_ffff_ffff;
     clk_f       = 1'b0;
 
     load_vectors();
