@@ -25,15 +25,15 @@ because both resets are synchronized to it and the reset sequence counts its
 edges.
 
 The latencies that the integrator sees are listed below. Each is from the
-clk_f pin, measured in run V06 on the routed design with extracted
+clk_f pin, measured in run V10 on the routed design with extracted
 parasitics. The RAMs' typical-only views make them estimates.
 
 ===================================  ========  ========  =============================
 Quantity                             SS (ps)   FF (ps)   Source
 ===================================  ========  ========  =============================
-clk_f mean register latency          286.1     192.5     hand-off SDC, run V06
-clk_q mean register latency          275.0     183.3     hand-off SDC, run V06
-clk_q_out at its pin                 341.5     194.6     clock report, run V06
+clk_f mean register latency          289.6     196.4     hand-off SDC, run V10
+clk_q mean register latency          273.7     182.8     hand-off SDC, run V10
+clk_q_out at its pin                 362.3     209.7     clock report, run V10
 ===================================  ========  ========  =============================
 
 clk_q_out leaves the block in the middle of the east edge, and the PCS port
@@ -137,12 +137,12 @@ typical-only views, so these figures are estimates.
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. No chain
 crosses a clock domain, so two chains serve clk_f, thirteen clk_h and one
 clk_q. The table below gives their lengths in the final netlist (scan flush
-of run V06).
+of run V10).
 
 ========  ======  ================
 Chains    Domain  Flip-flops each
 ========  ======  ================
-1, 15     clk_f   1,805 to 1,806
+1, 15     clk_f   1,810
 0, 2-13   clk_h   1,607 to 1,608
 14        clk_q   796
 ========  ======  ================
@@ -150,8 +150,8 @@ Chains    Domain  Flip-flops each
 Every scan flip-flop has only an inverting output, so each chain returns its
 input inverted when its length is odd. In shift mode test_mode and scan_en
 are held high, clk_f is held low and test_clk (100 MHz) clocks every chain
-through the root muxes. The longest chain shifts in 18 us. scan_en drives a
-buffer tree inside the block and must be steady before the first test_clk
+through the root muxes. The longest chain shifts in 18.1 us. scan_en drives
+a buffer tree inside the block and must be steady before the first test_clk
 edge. The order of the flip-flops in each chain is written by the flow to
 ``scan_chains.txt`` in the build folder.
 
@@ -205,7 +205,8 @@ number, measured at the file's corner, against a clock defined at a port:
 The sign-off constraints take the arrival at one register nearest the mean,
 with that register's own OCV derate, while the hand-off numbers use the mean
 itself. The hand-off SDCs are therefore less pessimistic than the sign-off by
-up to 5 % of the clock latency (about 15 ps at SS in run V06).
+up to 5 % of the clock latency (about 14.5 ps for clk_f and 16 ps for
+test_clk at SS in run V10).
 
 9.3  Liberty model
 ------------------
@@ -243,24 +244,24 @@ A model arc carries one delay, with no on-chip variation, while the flat
 sign-off derates the clock latency at the reference register and the internal
 path by 5 % each way. The flat slack of a port is therefore lower than the
 model's by up to 10 % of the clock latency and the internal port path
-together. With the clk_q latency of 275 ps at SS (run V06) a tolerance of
-200 ps admits an internal port path of up to 1,725 ps. ``scripts/check_views.tcl``
+together. With the clk_q latency of 273.7 ps at SS (run V10) a tolerance of
+200 ps admits an internal port path of up to 1,726 ps. ``scripts/check_views.tcl``
 links the model into a top under the hand-off SDC and fails if any port's
 setup or hold slack differs from the flat sign-off slack by more than that
 tolerance, which is kept at every corner. The reset rows are listed and not
 judged, because the flat design bounds the asynchronous resets by a maximum
 delay that ignores clock latency, while the model's arc counts the
-synchronizers' clock latency. The results of run V06 are listed below in ps
+synchronizers' clock latency. The results of run V10 are listed below in ps
 (model less flat, worst port of each interface).
 
 =========  ========  =======  ========  =======
 Interface  Setup SS  Hold SS  Setup FF  Hold FF
 =========  ========  =======  ========  =======
-FFE        +47.3     +48.1    +28.7     +29.5
-Config     +129.9    +30.5    +113.5    +20.0
-PCS        +51.2     +61.4    +29.0     +35.2
-Scan       +129.8    +52.0    +112.8    +33.0
-Reset      +266.4             +179.6
+FFE        +48.0     +48.6    +29.3     +30.1
+Config     +124.6    +30.2    +110.7    +19.9
+PCS        +51.6     +61.2    +29.4     +35.2
+Scan       +129.6    +53.9    +112.3    +33.9
+Reset      +272.7             +186.3
 =========  ========  =======  ========  =======
 
 The model is optimistic by these amounts, so a top timed with it should keep
@@ -273,4 +274,4 @@ are estimates.
 
 The FFE and PCS pin orders, with the sample or symbol and field of every bit
 and its position along the edge, are given in the Farnham-DFE FFE Pin Order
-and Farnham-DFE PCS Pin Order (run V06).
+and Farnham-DFE PCS Pin Order (run V10).

@@ -43,22 +43,11 @@ scan_out       16     out  north         test_clk                           scan
 VDD, VSS              pwr  M9 pins                                          supply
 =============  =====  ===  ============  =========  ======================  ====================================
 
-Samples are 7-bit two's complement. A symbol holds the PAM4 Gray bit pair of
-its decided level in bits [1:0] and the reliability in bits [4:2] (0 to 7, 7
-the most reliable). The bit pair is given below. Releases 1.0 and 1.1 carry
-the level index d (0 to 3) in bits [1:0] instead.
-
-=====  ===========  =========
-Level  Level index  Bits [1:0]
-=====  ===========  =========
-L0     0            00
-L1     1            01
-L2     2            11
-L3     3            10
-=====  ===========  =========
-
-Bit 1 is bit 1 of the level index, and bit 0 is bit 1 XOR bit 0 of it. L0 is
-the lowest level and L3 the highest. Sample 0 and symbol 0 of a word are
+Samples are 7-bit two's complement. A symbol holds the level index d in bits
+[1:0] (0 is the lowest level, L0, and 3 the highest, L3) and the reliability in
+bits [4:2] (0 to 7, 7 the most reliable). The change of release 1.2, which was
+not released, carries the PAM4 Gray pair of the level there instead
+(Farnham-DFE Specification, section 14). Sample 0 and symbol 0 of a word are
 the earliest in line order. How input positions map to PCS words, and the edge at which each
 PCS word is presented, are given in the Farnham-DFE Specification, sections
 5.3 and 6.
@@ -135,7 +124,7 @@ Address    Name         Bits  Reset        Access  Meaning
                                                    reads 0
 8          STATUS       2     0x00         RO      [0] APPLY pending, [1] sticky error, cleared
                                                    by a READ of STATUS
-9          ID           16    0xDFE2       RO      block identifier (0xDFE1 in releases 1.0, 1.1)
+9          ID           16    0xDFE1       RO      block identifier
 10         ENGINES      16    N            RO      engine count
 11 to 15   unused                          none    read as 0
 =========  ===========  ====  ===========  ======  ==============================================
@@ -154,10 +143,10 @@ word presented with pcs_valid high. The six counters are defined below.
 =======  ==================================================================
 Counter  Counts
 =======  ==================================================================
-LEVEL0   symbols at level L0 (bits [1:0] = 00)
-LEVEL1   symbols at level L1 (bits [1:0] = 01)
-LEVEL2   symbols at level L2 (bits [1:0] = 11)
-LEVEL3   symbols at level L3 (bits [1:0] = 10)
+LEVEL0   symbols with level index 0
+LEVEL1   symbols with level index 1
+LEVEL2   symbols with level index 2
+LEVEL3   symbols with level index 3
 LOWREL   symbols with reliability below RT
 BURSTS   maximal runs of consecutive low-reliability symbols in line order
 =======  ==================================================================
