@@ -126,9 +126,9 @@ pins of the abstract). The static IR drop limit of 3 % per rail is shared
 between the block and the chip grid above it, because the two drops add. The
 block's own drop below its M9 pins is checked by the sign-off with 4 mW for
 each history RAM and 2.5 mW for each sample RAM (28 mW for the ten macros).
-In run V06 the block's own drop was 2.21 % of the supply on VDD and 2.49 %
-on VSS, so the chip grid must hold its own drop at the M9 pins to 0.79 % on
-VDD and 0.51 % on VSS. The RAMs have
+In run V10 the block's own drop was 2.55 % of the supply on VDD and 2.07 %
+on VSS, so the chip grid must hold its own drop at the M9 pins to 0.45 % on
+VDD and 0.93 % on VSS. The RAMs have
 typical-only views, so these figures are estimates.
 
 8  Scan

@@ -71,8 +71,8 @@ run_check digest env ODB="$build/final.odb" REFERENCE=runs/layout_digest.txt \
 run_check spare_access env ODB="$build/final.odb" REPORT="$logs/spare_access.rpt" \
   $openroad scripts/spare_access.tcl
 
-run_check shift_clocks env ODB="$build/final.odb" REPORT="$logs/shift_clocks.rpt" \
-  $openroad scripts/check_shift_clocks.tcl
+run_check shift_clocks env ODB="$build/final.odb" SDC=constraints/shift.sdc \
+  REPORT="$logs/shift_clocks.rpt" $openroad scripts/check_shift_clocks.tcl
 
 run_check clock_report env ODB="$build/final.odb" \
   SPEF_SS="$build/final_ss.spef" SPEF_FF="$build/final_ff.spef" \
