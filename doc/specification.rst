@@ -1105,8 +1105,9 @@ are listed below.
 =================  ==============================  =================================================
 Region             Contents                        Place
 =================  ==============================  =================================================
-Clock root         clock_root                      beside the clk_f pin, north-east of the
-                                                   keep-out corner
+Clock root         test mux, root gates and the    beside the clk_f pin, north-east of the
+                   clk_q_out register, mux and     keep-out corner; the reset sequencer and the
+                   port buffer                     root's other registers are placed freely
 Writer strip       sample_writer                   west edge, above the keep-out
 Group array        8 engine groups, 4 columns by   centre, groups 0 to 3 in the south row and 4 to
                    2 rows                          7 in the north row, group g in column g mod 4

@@ -84,4 +84,7 @@ M08  none        corner rounds   M3 corners 62 to 14 in a round  -         -    
 M09  none        corner rounds   stopped: as M07, 8 violations   -         -          0         8 (router)      54 nets again     m01_metal_change.rst
 M10  none        line-end patch  68 corners closed, none new     -         -          0         0 corners       68 patches        m01_metal_change.rst
 M11  907f971     sign-off, PASS  +62.2 (SS, all clocks)          0         +6.7 FF    0         0 (deck)        275 nets          m01_metal_change.rst
+B07  ccbdc61     bench, mutants  -                               -         -          -         -               -                 v10_signoff.rst
+V10  927b634     sign-off, PASS  +5.7 (SS, all clocks)           0         +6.2 FF    0         0 (deck)        136,063 cells     v10_signoff.rst
+V11  68a20a8     release, PASS   +5.7 (SS, all clocks)           0         +6.2 FF    0         0 (deck)        136,063 cells     v10_signoff.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
