@@ -312,10 +312,9 @@ Pass 2 is not recursive. For block symbol i = 5 to 79 (positions 75b-1 to
     delta(i) = min over k of |r(i) - c_k|          at most 510
     rel(i)   = min(7, delta(i) >> RS)
 
-The result symbol carries the PAM4 Gray bit pair of d in bits [1:0] (d = 0,
-1, 2, 3 give 00, 01, 11, 10, section 14.1) and the reliability in bits [4:2].
-Releases 1.0 and 1.1 carry d itself. Position 75b-1 uses a warm-up mean, and position
-75b+74 is decided by the next block as its symbol 5.
+The result symbol carries d in bits [1:0] and the reliability in bits [4:2].
+Position 75b-1 uses a warm-up mean, and position 75b+74 is decided by the next
+block as its symbol 5.
 
 Pass 2 of symbol i is registered at edge S(b)+2i+6, one clk_h after q(i+1). It
 works from its own copies of y2, of the mean codes and of its block's set,
