@@ -210,15 +210,20 @@ module engine_group #(
 
   // Shift leaves the RAM controls and the schedule registers arbitrary, as
   // power-up does, so the schedule checks of the group, its RAM and its
-  // engines start only at a datapath reset in functional mode. The register
-  // feeds only the assertions, so synthesis removes it.
-  logic check_enable = 1'b0;
+  // engines start only at a datapath reset in functional mode. test_mode
+  // also gates the enable directly, because the register sees its clear only
+  // at the first shift edge. Both feed only the assertions, so synthesis
+  // removes them.
+  logic check_armed = 1'b0;
+  logic check_enable;
 
   always_ff @(posedge clk_h)
     if (test_mode)
-      check_enable <= 1'b0;
+      check_armed <= 1'b0;
     else if (dp_reset)
-      check_enable <= 1'b1;
+      check_armed <= 1'b1;
+
+  assign check_enable = check_armed && !test_mode;
 
   sample_ram u_sample_ram (
     .clk_f         (clk_f),

@@ -186,15 +186,20 @@ module reorder_buffer #(
   assign write_data_b[125:63] = {res_valid[write_group_b_high], res_data[125*write_group_b_high + 63 +: 62]};
 
   // Shift leaves the bank controls arbitrary, as power-up does, so the bank
-  // and RAM port checks start only at a reset in functional mode. The
-  // register feeds only the assertions, so synthesis removes it.
-  logic check_enable = 1'b0;
+  // and RAM port checks start only at a reset in functional mode. test_mode
+  // also gates the enable directly, because the register sees its clear only
+  // at the first shift edge. Both feed only the assertions, so synthesis
+  // removes them.
+  logic check_armed = 1'b0;
+  logic check_enable;
 
   always_ff @(posedge clk_f)
     if (test_mode)
-      check_enable <= 1'b0;
+      check_armed <= 1'b0;
     else if (reset)
-      check_enable <= 1'b1;
+      check_armed <= 1'b1;
+
+  assign check_enable = check_armed && !test_mode;
 
   history_ram u_history_a (
     .clk           (clk_f),
