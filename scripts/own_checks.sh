@@ -84,6 +84,12 @@ run_check crossing_report env ODB="$build/final.odb" \
   REPORT="$logs/crossing_report.rpt" \
   $openroad scripts/crossing_report.tcl
 
+# Sign-off writes its report under build/signoff whatever BUILD is, because
+# its configuration names the build folder itself.
+signoff_report=${SIGNOFF_REPORT:-build/signoff/farnham_dfe/report.json}
+run_check reserve python3 scripts/check_reserve.py --report "$signoff_report" \
+  --report-out "$logs/reserve.rpt"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------

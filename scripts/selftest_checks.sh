@@ -398,6 +398,43 @@ run access_turned spare_access ODB="$work/spare_turned.odb" WINDOW="$access_wind
 expect_bad access_turned good_access "without an access point"
 
 # ----------------------------------------------------------------------------
+# Reserve for a metal-only change
+# ----------------------------------------------------------------------------
+# reserve NAME CASE: the reserve check on one report of tests/cases/reserve.
+# The old table is removed first, so that a crash cannot leave an earlier
+# verdict in place.
+reserve() {
+  rm -f "$work/$1.txt"
+  python3 scripts/check_reserve.py --report "tests/cases/reserve/$2.json" \
+    --report-out "$work/$1.txt" > "$work/$1.log" 2>&1
+  echo $? > "$work/$1.rc"
+  if [ ! -s "$work/$1.txt" ]; then
+    tail -n 1 "$work/$1.log" > "$work/$1.txt"
+  fi
+}
+
+reserve reserve_pass pass
+expect_good reserve_pass PASS
+
+reserve reserve_v10 v10
+expect_bad reserve_v10 reserve_pass "^FAIL: setup func SS \+5\.7 ps below \+25 ps$"
+
+reserve reserve_all_low all_low
+expect_bad reserve_all_low reserve_pass \
+  "^FAIL: ((setup|hold) (func|shift) (SS|TT|FF) \+[0-9.]+ ps below \+(25|5) ps(; |$)){8}$"
+
+for case in missing_figure:"^FAIL: figure hold_slack_shift_TT_ns is missing$" \
+            not_number:"^FAIL: figure setup_slack_shift_SS_ns is not a number" \
+            not_finite:"^FAIL: figure hold_slack_func_TT_ns is not finite" \
+            no_release:"^FAIL: the report has no release$" \
+            unparsable:"unparsable\.json is not JSON" \
+            absent:"cannot read .*absent\.json"; do
+  name=${case%%:*}
+  reserve "reserve_$name" "$name"
+  expect_bad "reserve_$name" reserve_pass "${case#*:}"
+done
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 printf '%-22s %-6s %s\n' run result verdict
