@@ -304,5 +304,15 @@ eco-source:
 eco-test: eco-source
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants
 
+# Scan shift entered from traffic at every clk_f edge of the schedule, at 54
+# and 64 engines, on the sources and on the patched copy. Both runs go
+# ahead, so that each gives its own result.
+.PHONY: shift-entry
+shift-entry: eco-source
+	@status=0; \
+	  THREADS=$(THREADS) scripts/shift_entry.sh --work build/shift_entry || status=1; \
+	  THREADS=$(THREADS) scripts/shift_entry.sh --source $(ECO_SOURCE) --work $(ECO_DIR)/shift_entry || status=1; \
+	  exit $$status
+
 clean:
 	rm -rf $(BUILD)
