@@ -537,7 +537,10 @@ The gate enables are decoded from the sequencer's registers, which sit about
 330 ps down the clk_f tree, while the gates take clk_f at the root. Of the
 941 ps period, the 28 ps of uncertainty, the tree latency and the gate's
 setup time (about 40 ps at SS) leave about 540 ps for the clock-to-output
-delay, the decode and the wire back to the root. On the synthesized netlist
+delay, the decode and the wire back to the root. The placer draws the
+sequencer towards the unit reset registers that it drives, so the placement
+stage moves its registers and their input logic beside the root cells after
+global placement, and the decode stays within a few um of the gates. On the synthesized netlist
 with ideal clocks the clk_q enable arrives 317 ps and the clk_h enable 285 ps
 after the launching edge at SS, most of it in the long rst_n detection.
 
@@ -1043,8 +1046,9 @@ the designed clock trees of section 8.2 the growth fell: the first routed run
 of those trees (run V03) held 19,334 um2 of cells for 18,024 um2 scan-swapped,
 7.3 % of growth, and read 49.07 % on a die sized for 21 %. With the spare
 islands and the hold reserve of section 13 the growth rose to 9.1 % (runs V08
-and V09, 54.50 % on a die sized for 7 %). The die is therefore sized from the
-scan-swapped synthesized area plus 9 %.
+and V09, 54.50 % on a die sized for 7 %), and run V10 took 7.9 % on a die
+sized for 9 % and read 53.58 %. The die is therefore sized from the
+scan-swapped synthesized area plus 8 %.
 
 The macro area follows from the LEF sizes of the abstracts. Eight register
 files of 8.36 x 33.6 um give 2,247.2 um2 and two RAMs of 16.72 x 84 um give
@@ -1086,14 +1090,14 @@ which gives 664 rows, a core of 271.08 x 179.28 um, a keep-out of 44.82 um, a
 core less the keep-out of 46,590 um2 and a die of 275.40 x 183.60 um
 (50,563 um2, run V08), within the ceiling of 51,500 um2.
 
-Sized for 9 %, with the synthesized area of the present RTL (16,513.0 um2,
+Sized for 8 %, with the synthesized area of the present RTL (16,497.5 um2,
 1,845.1 um2 of scan swap), the needed area is::
 
-    ((16,513.0 + 1,845.1) x 1.09 + 308.5 + 5,056.1) / 0.54 = 46,991 um2
+    ((16,497.5 + 1,845.1) x 1.08 + 308.5 + 5,056.1) / 0.54 = 46,620 um2
 
-which gives 668 rows, a core of 272.70 x 180.36 um, a keep-out of 45.09 um, a
-core less the keep-out of 47,151 um2 and a die of 277.02 x 184.68 um
-(51,160 um2, run V10), within the ceiling of 51,500 um2.
+which gives 666 rows, a core of 271.89 x 179.82 um, a keep-out of 45.09 um, a
+core less the keep-out of 46,858 um2 and a die of 276.21 x 184.14 um
+(50,861 um2, run V12), within the ceiling of 51,500 um2.
 
 10.2  Regions
 -------------
@@ -1105,8 +1109,8 @@ are listed below.
 Region             Contents                        Place
 =================  ==============================  =================================================
 Clock root         test mux, root gates and the    beside the clk_f pin, north-east of the
-                   clk_q_out register, mux and     keep-out corner; the reset sequencer and the
-                   port buffer                     root's other registers are placed freely
+                   clk_q_out register, mux and     keep-out corner, with the reset sequencer's
+                   port buffer; reset sequencer    registers and input logic east of them
 Writer strip       sample_writer                   west edge, above the keep-out
 Group array        8 engine groups, 4 columns by   centre, groups 0 to 3 in the south row and 4 to
                    2 rows                          7 in the north row, group g in column g mod 4

@@ -46,13 +46,12 @@ foreach inst $swap_flops {
   set swap_area [expr {$swap_area + [master_area $scan] - [master_area $master]}]
 }
 
-# Tree, hold and repair buffers with the hold reserve of section 13 added
-# 9.1 % to the scan netlist's cell area (runs V08 and V09: 20,026.3 um2 of
-# final cells besides the spares from 18,363.9 um2 scan-swapped, 54.50 % on
-# a die sized for 7 %). Sized for 9 %, the design lands near 54 % with room
-# for the shift-mode hold buffers of the chain hops.
+# Tree, hold and repair buffers with the hold reserve of section 13 and the
+# shift-mode hold buffers of the chain hops added 7.9 % to the scan netlist's
+# cell area in run V10, which read 53.58 % on a die sized for 9 %. Sized for
+# 8 %, the design lands near the middle of the 53.5 % to 54.5 % band.
 set target_utilization  0.54
-set growth              1.09
+set growth              1.08
 set final_cell_area [expr {($cell_area + $swap_area) * $growth}]
 
 # Spare islands are final cells: no repair or tree buffer joins them, so

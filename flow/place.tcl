@@ -77,6 +77,97 @@ global_placement {*}$place_args
 step_done global_placement
 
 # ----------------------------------------------------------------------------
+# Reset sequencer
+# ----------------------------------------------------------------------------
+# The sequencer's registers drive the enables of the clk_h and clk_q root
+# gates, whose clock arrives ahead of the tree, so those paths lose the
+# tree's insertion delay. The placer draws the sequencer towards the unit
+# reset registers that it drives (235 um from the root in run V10), so its
+# registers and their input cones are moved beside the root cells here, at
+# about half density, and legalized with the rest.
+proc sequencer_cells {block} {
+  set cells {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[is_clock_root_flop [$inst getName]]} {
+      if {![$inst isFixed]} {
+        lappend cells $inst
+      }
+      foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend queue [$term getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set driver [$term getInst]
+      if {![$term isOutputSignal] || [dict exists $seen [$driver getName]]} {
+        continue
+      }
+      dict set seen [$driver getName] 1
+      set master [$driver getMaster]
+      if {[$master isSequential] || [$master isBlock]
+          || [is_clock_root_flop [$driver getName]]} {
+        continue
+      }
+      if {![$driver isFixed]} {
+        lappend cells $driver
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set sequencer [sequencer_cells $block]
+set root_east 0
+set root_south ""
+foreach inst [$block getInsts] {
+  if {[is_clock_root_flop [$inst getName]] && [$inst isFixed]} {
+    set box [$inst getBBox]
+    set root_east [expr {max($root_east, [$box xMax])}]
+    if {$root_south eq "" || [$box yMin] < $root_south} {
+      set root_south [$box yMin]
+    }
+  }
+}
+if {[llength $sequencer] < 20 || $root_south eq ""} {
+  fail "reset sequencer: [llength $sequencer] cells found, root cells placed: [expr {$root_south ne ""}]"
+}
+
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set span_west  [expr {$root_east + round(0.5 * $dbu)}]
+set span_east  [expr {$span_west + round(8.0 * $dbu)}]
+set x $span_west
+set y $root_south
+foreach inst $sequencer {
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $span_east} {
+    set x $span_west
+    set y [expr {$y + $row_height}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {$x + 2 * $width}]
+}
+note [format "reset sequencer: %d cells moved to x %.1f to %.1f um, y %.1f to %.1f um" \
+  [llength $sequencer] [expr {$span_west / double($dbu)}] [expr {$span_east / double($dbu)}] \
+  [expr {$root_south / double($dbu)}] [expr {($y + $row_height) / double($dbu)}]]
+step_done sequencer
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
