@@ -707,8 +707,8 @@ more intrinsic delay, and are slower on these lengths (42.2 and 46.2 ps at
 
 The latency of the farthest register is derived stage by stage below by
 ``scripts/latency_budget.tcl``, from the SS and FF Liberty with the wire RC
-of section 8.2.2, for the die of 668 rows (277.02 x 184.68 um) that the
-floorplan sizes with the spare islands for 9 % of growth (run V10). The script builds the path as a netlist in which every
+of section 8.2.2, for the die of 666 rows (276.21 x 184.14 um) that the
+floorplan sizes with the spare islands for 8 % of growth (run V12). The script builds the path as a netlist in which every
 stage drives its real fanout through a distributed RC, with the clock rule's
 0.13 fF/um on the root, trunk and H-tree nets and M6 at the kit's RC on the
 others. The farthest register lies at a corner of its tap region. Its tap
@@ -729,13 +729,13 @@ Stage                                           SS (ps)   FF (ps)   Sum, SS (ps)
 ==============================================  ========  ========  ============  ============
 clk_f pin through the test mux                  43        24        43            41.9
 Root gate ICGx4                                 30        16        73            30.0
-Trunk buffer 1, 89.2 um of M6                   25        18        98            26.3
-Trunk buffer 2, 44.5 um of M6 and 44.7 of M7    30        22        128           30.4
-H-tree 1, 68.2 um east or west                  36        29        164           35.6
-H-tree 2, 75.2 um of M7 and 53.2 of M6          44        35        208           40.7
-Tap, 30 um to the gate                          32        22        240           26.5
-Gate level, ICGx1 or BUFx2                      28        15        268           26.5
-Local root buffer, 9 leaves over 65.7 um        38        27        306           40.3
+Trunk buffer 1, 88.9 um of M6                   25        18        98            26.3
+Trunk buffer 2, 44.5 um of M6 and 44.4 of M7    30        22        128           30.4
+H-tree 1, 68.0 um east or west                  36        29        164           35.6
+H-tree 2, 74.9 um of M7 and 53.0 of M6          44        35        207           40.7
+Tap, 30 um to the gate                          32        22        239           26.5
+Gate level, ICGx1 or BUFx2                      28        15        267           26.5
+Local root buffer, 9 leaves over 65.7 um        38        27        305           40.3
 Leaf buffer, 30 registers over 20 um            28        18        333           21.5
 ==============================================  ========  ========  ============  ============
 

@@ -23,8 +23,8 @@ set period    941.18
 # ----------------------------------------------------------------------------
 # Geometry (um)
 # ----------------------------------------------------------------------------
-# Die and core, flow/floorplan.tcl: 668 rows (run V10), a 2.160 um margin, 3:2 die
-set rows        668
+# Die and core, flow/floorplan.tcl: 666 rows (run V12), a 2.160 um margin, 3:2 die
+set rows        666
 set row_height  0.270
 set margin      2.160
 set core_height [expr {$rows * $row_height}]
