@@ -128,6 +128,97 @@ if {$step ne "route"} {
   }
 
   # --------------------------------------------------------------------------
+  # Slow clock leaves
+  # --------------------------------------------------------------------------
+  # Repair leaves clock nets alone, and a leaf net that the router detours
+  # through a crowded region can exceed the clock slew limit at its far pins
+  # (run V12: 61.6 ps at TT on clk_h_leaf_600_net, 25 sinks over 12 x 15 um).
+  # Such a leaf gets a second buffer of the same master on the same input,
+  # so its sinks keep their depth in the tree, and the new buffer takes the
+  # sinks on the side of the slowest pin, placed at their centre. The split
+  # comes last in the first session, so the hold sessions that follow time
+  # the new nets.
+  proc split_slow_leaves {pins} {
+    set block [ord::get_db_block]
+    set terms [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        foreach term [$net getITerms] {
+          set pin [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]
+          dict set terms $pin $term
+        }
+      }
+    }
+    set leaves [dict create]
+    foreach pin $pins {
+      if {![dict exists $terms $pin]} {
+        fail "clock pin $pin is on no clock net of the database"
+      }
+      set slowest [dict get $terms $pin]
+      set name [[$slowest getNet] getName]
+      if {![dict exists $leaves $name]} {
+        dict set leaves $name $slowest
+      }
+    }
+
+    dict for {name slowest} $leaves {
+      set net [$block findNet $name]
+      set driver ""
+      set sinks {}
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } else {
+          lappend sinks $term
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isSequential] || [llength $sinks] < 4} {
+        fail "clock net $name: no leaf buffer to split"
+      }
+      set input ""
+      foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+          set input [$term getNet]
+        }
+      }
+
+      lassign [$driver getLocation] driver_x driver_y
+      lassign [[$slowest getInst] getLocation] far_x far_y
+      set moved {}
+      set sum_x 0
+      set sum_y 0
+      foreach term $sinks {
+        lassign [[$term getInst] getLocation] x y
+        if {($x - $driver_x) * ($far_x - $driver_x) + ($y - $driver_y) * ($far_y - $driver_y) > 0} {
+          lappend moved $term
+          incr sum_x $x
+          incr sum_y $y
+        }
+      }
+
+      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+      set output [odb::dbNet_create $block "[$driver getName]_split_net"]
+      $output setSigType CLOCK
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+          $term connect $input
+        } elseif {[$term isOutputSignal]} {
+          $term connect $output
+        }
+      }
+      foreach term $moved {
+        $term disconnect
+        $term connect $output
+      }
+      $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+      $buffer setPlacementStatus PLACED
+      global_connect
+      note [format "clock leaf %s split: %d of %d sinks to %s" $name [llength $moved] \
+        [llength $sinks] [$buffer getName]]
+    }
+  }
+
+  # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
   # The margins are the reserve that the base keeps for a metal-only change
@@ -139,6 +230,7 @@ if {$step ne "route"} {
       repair_design -slew_margin 10 -cap_margin 10
       repair_timing -setup -setup_margin 27
       repair_timing -hold -hold_margin 6
+      split_slow_leaves [clock_pins_over $clock_slew_limit]
     }
     default {
       repair_timing -hold -hold_margin 6
