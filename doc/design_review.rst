@@ -350,23 +350,49 @@ lays the block out again (run V10). They are listed below.
 ===  ========================================  ========  ========================================  ==============================
 ID   Failing case                              Severity  Fix, or reason for none                   Covered by
 ===  ========================================  ========  ========================================  ==============================
-R1   A STATS accepted at edge m, with the      serious   The datapath reset clears the counters    bench run dprst_alone, with
+F1   A STATS accepted at edge m, with the      serious   The datapath reset clears the counters    bench run dprst_alone, with
      datapath reset asserted at A = m+4 or               and their valid pipeline only while no    dp_rst_n falling in each cycle
      m+8, returns all twelve words as 0: the             sampled request waits for its snapshot.   from m-8 to m+5; it fails on
      reset clears the counters before the                A STATS accepted at A is sampled one      48 words on the earlier RTL
      marked word copies them.                            clk_f later, so it is still answered as
                                                          cleared (Specification, section 12.4).
-R2   In shift with rst_n high, the sample      minor     engine_group and reorder_buffer keep a    bench run rst_alone (2,000
-     RAM's read-after-write check fires                  check enable that test_mode clears and    test_clk periods after traffic,
-     within a few test_clk cycles, since the             their own datapath reset sets again in    then a reset and traffic); it
-     schedule checks assume the functional               functional mode. Every schedule check     stops on the sample RAM check
-     schedule in every mode.                             follows it; the clock gate check stays    with the earlier checks
-                                                         on in every mode.
-R3   The shift constraints held scan_en at     serious   The shift constraints hold SE at 1 on     own check of the shift clocks,
+F2   In shift with rst_n high, the sample      minor     engine_group and reorder_buffer keep a    bench run rst_alone (2,000
+     RAM's read-after-write check fires                  check enable that is 0 while test_mode    test_clk periods after traffic,
+     within a few test_clk cycles, since the             is 1 and turns 1 again at their own       then a reset and traffic); it
+     schedule checks assume the functional               datapath reset in functional mode         stops on the sample RAM check
+     schedule in every mode.                             (row F4). Every schedule check follows    with the earlier checks
+                                                         it; the clock gate check stays on in
+                                                         every mode.
+F3   The shift constraints held scan_en at     serious   The shift constraints hold SE at 1 on     own check of the shift clocks,
      1, so the timer passed no rising edge               the scan flip-flops alone, and scan_en    19,095 pins failing on the
      through the leaf gates and 19,095 of                is timed at the gates' SE pins            earlier constraints;
      25,362 register clock pins had no shift             (Specification, section 8.4). The chain   shift sign-off of run V10
      clock. Shift sign-off covered the                   hops were already timed in func, since
      ungated quarter of the flip-flops.                  the SI pin's unconditional checks hold
                                                          with SE at 0.
+===  ========================================  ========  ========================================  ==============================
+
+10  Faults mended in release 1.4
+================================
+
+Two faults remained after release 1.3, each with a failing case. Release 1.4
+mends them in the simulation checks and in the placement, and lays the block
+out again (run V12). They are listed below.
+
+===  ========================================  ========  ========================================  ==============================
+ID   Failing case                              Severity  Fix, or reason for none                   Covered by
+===  ========================================  ========  ========================================  ==============================
+F4   Shift entered from traffic with rst_n     minor     The check enable of both units is a       make shift-entry, every entry
+     high stops at the first test_clk edge               flag that their datapath reset sets in    n = 0 to 1,300 at N = 54 and
+     on the sample RAM check (N = 54 with                functional mode, gated by test_mode       64; every entry fails with the
+     clk_f stopped after edge 400, N = 64                itself, so every check is off from the    earlier enables
+     after edge 988). The enable was a                   first edge with test_mode at 1.
+     register that test_mode cleared only at
+     that edge.
+F5   Setup at SS is +5.7 ps in run V10,        serious   The placement stage moves the             own check of the reserve,
+     against the reserve of +25 ps. The                  sequencer's registers and their input     failing on V10's figures;
+     placer drew the reset sequencer 235 um              cones beside the root cells after         sign-off of run V12
+     from its root gates, and its path to                global placement (Specification,
+     the clk_h gate's enable crossed the die             section 8.1).
+     three times.
 ===  ========================================  ========  ========================================  ==============================

@@ -25,15 +25,15 @@ because both resets are synchronized to it and the reset sequence counts its
 edges.
 
 The latencies that the integrator sees are listed below. Each is from the
-clk_f pin, measured in run V10 on the routed design with extracted
+clk_f pin, measured in run V13 on the routed design with extracted
 parasitics. The RAMs' typical-only views make them estimates.
 
 ===================================  ========  ========  =============================
 Quantity                             SS (ps)   FF (ps)   Source
 ===================================  ========  ========  =============================
-clk_f mean register latency          289.6     196.4     hand-off SDC, run V10
-clk_q mean register latency          273.7     182.8     hand-off SDC, run V10
-clk_q_out at its pin                 362.3     209.7     clock report, run V10
+clk_f mean register latency          291.8     198.9     hand-off SDC, run V13
+clk_q mean register latency          275.9     184.4     hand-off SDC, run V13
+clk_q_out at its pin                 355.1     204.8     clock report, run V13
 ===================================  ========  ========  =============================
 
 clk_q_out leaves the block in the middle of the east edge, and the PCS port
@@ -126,9 +126,9 @@ pins of the abstract). The static IR drop limit of 3 % per rail is shared
 between the block and the chip grid above it, because the two drops add. The
 block's own drop below its M9 pins is checked by the sign-off with 4 mW for
 each history RAM and 2.5 mW for each sample RAM (28 mW for the ten macros).
-In run V10 the block's own drop was 2.55 % of the supply on VDD and 2.07 %
-on VSS, so the chip grid must hold its own drop at the M9 pins to 0.45 % on
-VDD and 0.93 % on VSS. The RAMs have
+In run V13 the block's own drop was 2.49 % of the supply on VDD and 2.16 %
+on VSS, so the chip grid must hold its own drop at the M9 pins to 0.51 % on
+VDD and 0.84 % on VSS. The RAMs have
 typical-only views, so these figures are estimates.
 
 8  Scan
@@ -137,7 +137,7 @@ typical-only views, so these figures are estimates.
 The block has 16 scan chains, each from scan_in[i] to scan_out[i]. No chain
 crosses a clock domain, so two chains serve clk_f, thirteen clk_h and one
 clk_q. The table below gives their lengths in the final netlist (scan flush
-of run V10).
+of run V13).
 
 ========  ======  ================
 Chains    Domain  Flip-flops each
@@ -205,8 +205,8 @@ number, measured at the file's corner, against a clock defined at a port:
 The sign-off constraints take the arrival at one register nearest the mean,
 with that register's own OCV derate, while the hand-off numbers use the mean
 itself. The hand-off SDCs are therefore less pessimistic than the sign-off by
-up to 5 % of the clock latency (about 14.5 ps for clk_f and 16 ps for
-test_clk at SS in run V10).
+up to 5 % of the clock latency (about 14.6 ps for clk_f and 16.2 ps for
+test_clk at SS in run V13).
 
 9.3  Liberty model
 ------------------
@@ -244,24 +244,24 @@ A model arc carries one delay, with no on-chip variation, while the flat
 sign-off derates the clock latency at the reference register and the internal
 path by 5 % each way. The flat slack of a port is therefore lower than the
 model's by up to 10 % of the clock latency and the internal port path
-together. With the clk_q latency of 273.7 ps at SS (run V10) a tolerance of
-200 ps admits an internal port path of up to 1,726 ps. ``scripts/check_views.tcl``
+together. With the clk_q latency of 275.9 ps at SS (run V13) a tolerance of
+200 ps admits an internal port path of up to 1,724 ps. ``scripts/check_views.tcl``
 links the model into a top under the hand-off SDC and fails if any port's
 setup or hold slack differs from the flat sign-off slack by more than that
 tolerance, which is kept at every corner. The reset rows are listed and not
 judged, because the flat design bounds the asynchronous resets by a maximum
 delay that ignores clock latency, while the model's arc counts the
-synchronizers' clock latency. The results of run V10 are listed below in ps
+synchronizers' clock latency. The results of run V13 are listed below in ps
 (model less flat, worst port of each interface).
 
 =========  ========  =======  ========  =======
 Interface  Setup SS  Hold SS  Setup FF  Hold FF
 =========  ========  =======  ========  =======
-FFE        +48.0     +48.6    +29.3     +30.1
-Config     +124.6    +30.2    +110.7    +19.9
-PCS        +51.6     +61.2    +29.4     +35.2
-Scan       +129.6    +53.9    +112.3    +33.9
-Reset      +272.7             +186.3
+FFE        +49.5     +49.9    +31.2     +31.9
+Config     +129.4    +30.2    +114.1    +20.3
+PCS        +50.9     +62.0    +29.1     +35.8
+Scan       +129.8    +53.1    +113.6    +34.0
+Reset      +288.6             +202.2
 =========  ========  =======  ========  =======
 
 The model is optimistic by these amounts, so a top timed with it should keep
@@ -274,4 +274,4 @@ are estimates.
 
 The FFE and PCS pin orders, with the sample or symbol and field of every bit
 and its position along the edge, are given in the Farnham-DFE FFE Pin Order
-and Farnham-DFE PCS Pin Order (run V10).
+and Farnham-DFE PCS Pin Order (run V12).

@@ -1046,7 +1046,7 @@ the designed clock trees of section 8.2 the growth fell: the first routed run
 of those trees (run V03) held 19,334 um2 of cells for 18,024 um2 scan-swapped,
 7.3 % of growth, and read 49.07 % on a die sized for 21 %. With the spare
 islands and the hold reserve of section 13 the growth rose to 9.1 % (runs V08
-and V09, 54.50 % on a die sized for 7 %), and run V10 took 7.9 % on a die
+and V09, 54.50 % on a die sized for 7 %), and run V10 took 8.4 % on a die
 sized for 9 % and read 53.58 %. The die is therefore sized from the
 scan-swapped synthesized area plus 8 %.
 
@@ -1272,9 +1272,10 @@ clk_q_out_divided                                  1     clk_q_out
 Shift leaves the RAM controls and the schedule registers arbitrary, as at
 power-up. Every simulation check of the functional schedule (the RAM port
 checks, the sample buffer loads, the bank rule and the flag entries) is
-therefore held off from shift entry until every unit has seen its own reset
-again in functional mode, while the clock gates' own check holds in every
-mode and stays on.
+therefore off at every edge with test_mode at 1, from the first test_clk
+edge of shift, and stays off until every unit has seen its own reset again
+in functional mode. The clock gates' own check holds in every mode and stays
+on.
 
 12  Resets
 ==========

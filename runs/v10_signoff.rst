@@ -5,7 +5,7 @@ Run V10: the layout and sign-off of release 1.3
 1  Run
 ======
 
-Release 1.3 mends three faults of release 1.1 (review rows R1 to R3) and
+Release 1.3 mends three faults of release 1.1 (review rows F1 to F3) and
 lays the block out anew. The statistics counters are held through a datapath
 reset while a sampled STATS waits for its snapshot (d9c0400), the schedule
 checks are held off from shift entry until a reset in functional mode
