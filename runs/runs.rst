@@ -87,4 +87,7 @@ M11  907f971     sign-off, PASS  +62.2 (SS, all clocks)          0         +6.7 
 B07  ccbdc61     bench, mutants  -                               -         -          -         -               -                 v10_signoff.rst
 V10  927b634     sign-off, PASS  +5.7 (SS, all clocks)           0         +6.2 FF    0         0 (deck)        136,063 cells     v10_signoff.rst
 V11  68a20a8     release, PASS   +5.7 (SS, all clocks)           0         +6.2 FF    0         0 (deck)        136,063 cells     v10_signoff.rst
+B08  53119b1     shift entry     -                               -         -          -         -               -                 v12_signoff.rst
+V12  c4662cf     sign-off, FAIL  +59.5 (SS, all clocks)          0         +6.2 FF    0         0 (deck)        136,470 cells     v12_signoff.rst
+V13  2505291     sign-off, PASS  +59.5 (SS, all clocks)          0         +6.2 FF    0         0 (deck)        136,468 cells     v12_signoff.rst
 ===  ==========  ==============  ==============================  ========  =========  ========  ==============  ================  =======================
