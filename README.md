@@ -298,6 +298,10 @@ Open:
 * The kit's deck has seen at most 321 of 532 windows of release 1.0, 107 of
   532 of release 1.1 and 107 of 532 of releases 1.3 and 1.4.
 * The hold reserve at FF is met by 1.2 ps in both modes (V13).
+* The floorplan script's comment gives V10's growth as 7.9 %, where
+  measured like the other runs (final cells besides the spares over the
+  scan-swapped area) it is 8.4 %. The comment is an input of the floorplan
+  stage, so it is left for the next layout.
 * The shift clock check reads OpenSTA's arrival tags at SS alone; the FF
   Liberty's gate conditions were not checked. It proves that clocks arrive,
   not that the SE pins are held at 1.
