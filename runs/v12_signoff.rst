@@ -22,8 +22,9 @@ them n = 988 (word 9). With the present enables 2,602 of 2,602 entries
 pass, on the sources and on the patched sources of release 1.2 (2 min 45 s
 at three threads).
 
-Run V12 is ``make all THREADS=12`` at the stage inputs of c4662cf, from
-synthesis to the views (00:37 to 03:27 UTC, 2 h 50 min), followed by
+Run V12 is ``make place THREADS=8`` and then ``make all THREADS=12`` at the
+stage inputs of c4662cf, from synthesis to the views (00:37 to 03:27 UTC,
+2 h 50 min), followed by
 ``make signoff THREADS=11 SIGNOFF_ARGS="--record -j 11"`` at 7dd63ff.
 Sign-off failed one check, the clock slew at TT (section 4). Run V13 runs
 the ECO stage of 2505291 again on V12's routed database, then the finish,
@@ -37,8 +38,9 @@ Figures at a RAM pin rest on typical-only views and are estimates.
 2  Stages
 =========
 
-The stages of V12 took the times below (12 threads, 15 cores; synthesis to
-the power grid ran at eight threads while the placement was tried).
+The stages of V12 took the times below on 15 cores. Synthesis to placement
+ran at eight threads, while the placement of the sequencer was tried, and
+scan stitching to detailed routing at twelve.
 
 ===========  ========  =========  ====================================================
 Stage        Time (s)  Peak (GB)  Result

@@ -45,12 +45,13 @@ git checkout 68a20a8
 make signoff THREADS=11 SIGNOFF_ARGS=--release
 ```
 
-Release 1.4 (c7418d8) was built with 12 threads up to detailed routing
-(V12) and with 8 from the ECO stage on (V13), so its rebuild keeps those
-counts:
+Release 1.4 (c7418d8) was built with 8 threads up to placement, 12 from
+scan stitching to detailed routing (V12) and 8 from the ECO stage on (V13),
+so its rebuild keeps those counts:
 
 ```
 git checkout c7418d8
+make place THREADS=8
 make route THREADS=12
 make signoff THREADS=8 SIGNOFF_ARGS=--release
 ```
@@ -292,9 +293,9 @@ Open:
   after the router ends was reached by no bad input in the self-test (run
   K01); only its stop on such a pin was. The self-test has not run on V13's
   routed database, only on V12's.
-* Release 1.4 was built at 12 threads up to routing and at 8 from the ECO
-  stage on, and no clean-clone rebuild or run with the release bars has been
-  made of it.
+* Release 1.4 was built at 8 threads up to placement, 12 up to routing and
+  8 from the ECO stage on, and no clean-clone rebuild or run with the
+  release bars has been made of it.
 * The kit's deck has seen at most 321 of 532 windows of release 1.0, 107 of
   532 of release 1.1 and 107 of 532 of releases 1.3 and 1.4.
 * The hold reserve at FF is met by 1.2 ps in both modes (V13).
